@@ -273,7 +273,8 @@ handoff: $(foreach block,$(BLOCKS),$(BUILD_DIR)/$(block)/finish.odb $(BUILD_DIR)
 signoff: finish-$(TOP)
 	@status=0; \
 	for level in $(BLOCKS); do signoff run signoff/$$level.toml || status=1; done; \
-	$(MAKE) -k check-floorplan-$(PARTITION) check-floorplan-$(TOP) scan-sim clock-check flat-timing cell-mix xreset || status=1; \
+	$(MAKE) -k check-floorplan-$(PARTITION) check-floorplan-$(TOP) scan-sim clock-check flat-timing cell-mix xreset \
+	  gate-latency mutant-proofs || status=1; \
 	exit $$status
 
 # Bench, coverage and mutants on the RTL; what is still missed stands in signoff/pending.
@@ -286,6 +287,15 @@ model:
 
 clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,$(BLOCKS))
+
+# GATE-LEVEL LATENCY AND MUTANT PROOFS
+gate-latency: $(BUILD_DIR)/$(TOP)/finish.odb $(BUILD_DIR)/$(PARTITION)/finish.odb
+	BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(CHECK_THREADS) tests/cases/gate_latency.sh
+
+mutant-proofs:
+	BUILD_DIR=$(BUILD_DIR) tests/cases/mutant_proofs.sh
+
+.PHONY: gate-latency mutant-proofs
 
 # FOUR-STATE RESET
 xreset:

@@ -12,7 +12,7 @@
   "bench": {"top": "capuchin_se_tb", "files": ["tb/se_ref_model.sv", "tb/capuchin_se_tb.sv"], "inc": [], "data": [],
             "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=drain", "+test=alias", "+test=order", "+test=held",
-                         "+test=descriptor", "+test=reset", "+test=stall", "+test=latency",
+                         "+test=descriptor", "+test=reset +verilator+rand+reset+2", "+test=stall", "+test=latency",
                          "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]},
   "spec": "doc/specification.rst",
   "model": "tb/se_ref_model.sv",

@@ -162,7 +162,7 @@ Reset
 
 ``rst_n`` is the reset of the core cluster. It is asserted asynchronously and released through a two-flop synchronizer, and then a pipelined synchronous reset reaches the spine and the four partitions.
 
-- ``rst_n`` must stay low for at least 80 cycles. It must also stay low until L2 has returned the data and the credit of every request that the block issued before ``rst_n`` fell. The 80 cycles cover the 64-cycle L2 round trip for which the block is sized, the synchronizer and the distribution stages. If L2 cannot bound its replies, the SoC's reset sequencer must wait for L2 to report that nothing of this block is outstanding.
+- ``rst_n`` must stay low for at least 80 cycles. It must also stay low until L2 has returned the data and the credit of every request that the block issued up to the 3rd cycle after ``rst_n`` fell, since requests stop only at the 4th rising edge. The 80 cycles cover the 64-cycle L2 round trip for which the block is sized, the synchronizer and the distribution stages. If L2 cannot bound its replies, the SoC's reset sequencer must wait for L2 to report that nothing of this block is outstanding.
 - From the 4th rising edge after ``rst_n`` falls, and until the block leaves reset, ``dsc_ready``, ``st_ready``, ``st_valid``, ``op_credit``, ``op_revoke``, ``l2_req_valid``, ``pt_out_valid`` and ``dsc_error`` are low.
 - While in reset the block ignores ``l2_ret_valid``, ``l2_req_credit``, ``st_ack``, ``pt_in_valid``, ``dsc_valid``, ``st_push`` and the operand requests. No port accepts a transfer.
 - ``dsc_ready`` rises no earlier than 3 and no later than 10 cycles after ``rst_n`` rises. After reset every stream and the store stream are closed, every arbiter weight is 1 and the L2 credit count is 64.
@@ -339,6 +339,8 @@ Throughput
 ----------
 
 Four streams of 64-byte operands, read back to back through both ports, fill their line memories at 0.95 lines per cycle or more while the L2 round trip stays under 64 cycles and L2 returns one credit per request.
+
+One stream alone, read on every cycle that holds a credit, drains at 0.25 lines per cycle or more for any L2 round trip up to 63 cycles. That is its share of the four-stream rate.
 
 Scan
 ----

@@ -15,6 +15,9 @@ module capuchin_se_tb;
   localparam int     L2_CREDITS    = 64;
   localparam int     STORE_QUEUE   = 16;
   localparam int     ERROR_DELAY   = 12;
+  localparam int     DRAIN_MAX     = 16;   // old requests that may follow an abort or revoke
+  localparam int     AHEAD         = 6;    // slots reserved but not yet seen at L2
+  localparam real    DRAIN_RATE    = 0.25; // lines per cycle of one stream read on every credit
   localparam longint NEVER         = 64'h3FFF_FFFF_FFFF_FFFF;
 
   localparam int PHASE_PRE   = 0;
@@ -31,9 +34,6 @@ module capuchin_se_tb;
     longint       next;      // next operand to be credited
     longint       total;
     bit           started;
-    bit           countable;  // its L2 requests can be matched to its new lines
-    longint       lines[$];
-    int           requests;
 
     function new(int s, longint c);
       d = null;
@@ -43,32 +43,89 @@ module capuchin_se_tb;
       next = 0;
       total = 0;
       started = 0;
-      countable = 0;
-      requests = 0;
     endfunction
 
-    // New lines in fetch order: a line shared with the previous operand is not fetched again.
     function void open(se_descriptor desc);
+      d = desc;
+      total = desc.operands();
+    endfunction
+  endclass
+
+  // One pass of the fetch generator: a new descriptor from its first operand,
+  // or a replay from the first unread operand with the previous line cleared.
+  // Requests that follow the abort or revoke before the pass starts are the
+  // old pass draining from the arbiter queue.
+  class fetch_pass;
+    load_epoch e;
+    longint    first_op;
+    longint    created;
+    longint    lines[$];       // new lines in fetch order
+    int        op_first[$];    // index of the first line of each operand from first_op
+    int        op_last[$];     // index of its last line
+    longint    req_cycle[$];
+    longint    ret_cycle[$];
+    bit        known;
+    bit        running;
+    longint    start;
+    int        requests;
+    int        drained;
+    bit        waits_store;    // a replay, which waits for the acknowledgement of its store
+    bit        aborting;       // begun by a head or CLOSE
+
+    function new(load_epoch epoch, longint first, longint c);
+      e = epoch;
+      first_op = first;
+      created = c;
+      known = 0;
+      running = 0;
+      start = -1;
+      requests = 0;
+      drained = 0;
+      waits_store = 0;
+      aborting = 0;
+      build();
+    endfunction
+
+    // A line shared with the previous operand is not fetched again.
+    function void build();
       longint l0;
       longint l1;
       longint last = -1;
       bit two;
-      d = desc;
-      total = desc.operands();
-      if (!countable || total > 20000) begin
-        countable = 0;
+      if (known || e == null || e.d == null || e.total - first_op > 20000)
         return;
-      end
-      for (longint k = 0; k < total; k++) begin
-        desc.operand_lines(k, l0, l1, two);
+      for (longint k = first_op; k < e.total; k++) begin
+        e.d.operand_lines(k, l0, l1, two);
         if (l0 != last)
           lines.push_back(l0);
+        op_first.push_back(lines.size() - 1);
         last = l0;
         if (two) begin
           lines.push_back(l1);
           last = l1;
         end
+        op_last.push_back(lines.size() - 1);
       end
+      foreach (lines[i]) begin
+        req_cycle.push_back(NEVER);
+        ret_cycle.push_back(NEVER);
+      end
+      known = 1;
+    endfunction
+
+    // Index of the first line of operand k, or the number of lines past the end.
+    function int first_index(longint k);
+      if (k - first_op >= op_first.size())
+        return lines.size();
+      return op_first[k - first_op];
+    endfunction
+
+    function int requested_by(longint c);
+      int n = 0;
+      for (int i = 0; i < requests; i++)
+        if (req_cycle[i] <= c)
+          n++;
+      return n;
     endfunction
   endclass
 
@@ -135,6 +192,8 @@ module capuchin_se_tb;
     longint     issue;
     longint     due;
     bit [511:0] data;
+    fetch_pass  pass;        // the pass whose line it fetches, if known
+    int         index;
 
     function new();
       tag = 0;
@@ -142,6 +201,8 @@ module capuchin_se_tb;
       issue = 0;
       due = 0;
       data = '0;
+      pass = null;
+      index = -1;
     endfunction
   endclass
 
@@ -325,7 +386,8 @@ module capuchin_se_tb;
     // LOAD STREAMS, AS THE CORE SEES THEM
     load_epoch    cur[4];
     load_epoch    prev[4];
-    load_epoch    newest[4];
+    fetch_pass    fetch[4];
+    store_record  pass_store[4];      // store whose acknowledgement the replay waits for
     abort_entry   abort_q[4][$];
     int           cred[4];
     longint       last_abort[4];
@@ -338,6 +400,10 @@ module capuchin_se_tb;
     longint       last_credit[4];
     longint       fresh_read[4];      // last read of an operand credited in the cycle before
     int           late_reads = 0;     // such reads in the cycle of a store's op_revoke
+    int           passes_started = 0;
+    longint       credits_traced = 0;     // credits checked against the returns of their lines
+    int           prefetch_revokes = 0;   // revokes required only by a prefetched line
+    int           strict_revokes = 0;     // revokes judged against the lines of a steady pass
     load_epoch    snap_epoch[4][32];
     longint       snap_cycle[4][32];
     longint       snap_cons[4][32];
@@ -432,6 +498,7 @@ module capuchin_se_tb;
     fill_beat     pass_probes[$];
     int           pass_latency_max = 0;
     int           pass_latency_min = 99;
+    int           pass_measured = 0;
     bit [575:0]   pt_ring[16];
     bit           pt_ring_valid[16];
 
@@ -452,9 +519,11 @@ module capuchin_se_tb;
       finished = 1;
       if (phase_now() == PHASE_RUN)
         for (int s = 0; s < 4; s++)
-          request_check_done(s);
+          pass_check_done(s);
       $display("FIGURE cycles %0d", cycle);
       $display("checked %0d reads, %0d L2 requests, %0d stores", reads_checked, requests_total, pushes_total);
+      $display("fetch passes %0d, credits traced to their returns %0d, revokes required by a prefetched line %0d, revokes judged in a steady pass %0d",
+               passes_started, credits_traced, prefetch_revokes, strict_revokes);
       if (errors == 0)
         $display("BENCH PASS");
       else begin
@@ -564,9 +633,56 @@ module capuchin_se_tb;
       return 0;
     endfunction
 
+    // The pass of a stream is steady around a push when it began well before
+    // it and no abort or other replay is under way.
+    function bit steady(int s, longint p);
+      fetch_pass f = fetch[s];
+      int i = int'(p % 32);
+      if (f == null || !f.known || !f.running || f.e != cur[s] || f.created + 2 * D >= p || f.start > p)
+        return 0;
+      if (snap_cycle[s][i] != p || snap_epoch[s][i] != f.e || snap_cons[s][i] < f.first_op)
+        return 0;
+      return abort_q[s].size() == 0 && last_abort[s] + 2 * D < p;
+    endfunction
+
+    // A store must revoke a stream that requested one of its lines by cycle
+    // p + 3 for an operand not yet consumed by a read of cycle p. That takes
+    // in the lines prefetched and in flight as well as the credited ones.
+    function bit pass_hit(store_record st, int s);
+      fetch_pass f = fetch[s];
+      longint p = st.push;
+      if (!steady(s, p))
+        return 0;
+      for (int i = f.first_index(snap_cons[s][p % 32]); i < f.requests; i++)
+        if (f.req_cycle[i] <= p + 3 && line_covered(st, f.lines[i]))
+          return 1;
+      return 0;
+    endfunction
+
+    // In a steady pass the tags hold the line of the last consumed operand,
+    // the lines of the unread ones requested so far, and the few slots
+    // reserved whose requests have not yet reached L2.
+    function bit pass_may_hit(store_record st, int s);
+      fetch_pass f = fetch[s];
+      longint p = st.push;
+      longint c = snap_cons[s][p % 32];
+      int from = (c > f.first_op) ? f.op_last[c - 1 - f.first_op] : f.first_index(c);
+      int to = f.requested_by(p + 4) + AHEAD;
+      if (to > f.lines.size())
+        to = f.lines.size();
+      for (int i = from; i < to; i++)
+        if (alias_hit(st, f.lines[i]))
+          return 1;
+      return 0;
+    endfunction
+
     function bit store_may_hit(store_record st, int s);
       int i0 = int'(st.push % 32);
-      if (st.may_hit[s] || st.must_hit[s])
+      if (st.must_hit[s])
+        return 1;
+      if (steady(s, st.push))
+        return pass_may_hit(st, s);
+      if (st.may_hit[s])
         return 1;
       if (snap_cycle[s][i0] == st.push && window_hit(snap_epoch[s][i0], snap_cons[s][i0], st))
         return 1;
@@ -586,7 +702,8 @@ module capuchin_se_tb;
       for (int s = 0; s < 4; s++) begin
         cur[s] = new(s, cycle);
         prev[s] = null;
-        newest[s] = null;
+        fetch[s] = null;
+        pass_store[s] = null;
         abort_q[s].delete();
         cred[s] = 0;
         waiting_store[s] = null;
@@ -703,41 +820,82 @@ module capuchin_se_tb;
       end
     endtask
 
-    // REQUEST SEQUENCE
-    // A stream that had fetched all it needed, with nothing in flight and no
-    // store pending, starts its next descriptor from a clean slate.
-    function bit stream_quiet(int s);
-      load_epoch e = newest[s];
-      if (stores_q.size() > 0 || credit_hold)
-        return 0;
+    // FETCH ORDER
+    function int outstanding_of(int s);
+      int n = 0;
       foreach (outstanding[id])
         if ((outstanding[id].tag >> 5) == s)
-          return 0;
-      if (e == null)
-        return 1;
-      if (e.d == null)
-        return e.start + 100 < cycle && abort_q[s].size() == 0;
-      return e.cons == e.total && abort_q[s].size() == 0;
+          n++;
+      return n;
     endfunction
 
-    task request_seen(int s, longint line);
-      load_epoch e = newest[s];
-      if (e == null || !e.countable || e.d == null)
-        return;
-      if (e.requests >= e.lines.size())
-        fail($sformatf("stream %0d: L2 request for line %h after all %0d new lines of its descriptor", s, line,
-                       e.lines.size()));
-      else if (line != e.lines[e.requests])
-        fail($sformatf("stream %0d: L2 request %0d for line %h, expected line %h", s, e.requests, line,
-                       e.lines[e.requests]));
-      e.requests++;
+    task pass_check_done(int s);
+      fetch_pass f = fetch[s];
+      if (f != null && f.known && f.running && f.e.d != null && f.e.cons == f.e.total &&
+          f.requests != f.lines.size())
+        fail($sformatf("stream %0d: %0d L2 requests for a pass of %0d new lines from operand %0d", s, f.requests,
+                       f.lines.size(), f.first_op));
     endtask
 
-    task request_check_done(int s);
-      load_epoch e = newest[s];
-      if (e != null && e.countable && e.d != null && e.cons == e.total && e.requests != e.lines.size())
-        fail($sformatf("stream %0d: %0d L2 requests for a descriptor of %0d new lines", s, e.requests,
-                       e.lines.size()));
+    task new_pass(int s, load_epoch e, longint first, store_record st);
+      pass_check_done(s);
+      fetch[s] = new(e, first, cycle);
+      fetch[s].waits_store = (st != null);
+      pass_store[s] = st;
+    endtask
+
+    // A pass starts with its first line once no return of the stream is
+    // outstanding and, for a replay, once the store has been acknowledged.
+    // The line may also be among the old requests still draining, so an
+    // early start is taken back when the line comes again.
+    task pass_request(int s, longint line, l2_request q);
+      fetch_pass f = fetch[s];
+      store_record w = pass_store[s];
+      bit clear;
+      int k;
+      if (f == null || (f.e.d != null && !f.known))
+        return;
+      clear = (outstanding_of(s) == 0) && (!f.waits_store || w == null || (w.acked && w.ack_cycle < cycle));
+      if (f.running && f.requests < f.lines.size() && line == f.lines[f.requests])
+        ;
+      else if (f.known && f.lines.size() > 0 && line == f.lines[0] && clear && f.requests <= DRAIN_MAX) begin
+        for (int i = 0; i < f.requests; i++) begin
+          f.req_cycle[i] = NEVER;
+          f.ret_cycle[i] = NEVER;
+        end
+        f.drained += f.requests;
+        f.requests = 0;
+        if (!f.running)
+          passes_started++;
+        f.running = 1;
+        f.start = cycle;
+      end else if (f.running) begin
+        if (f.requests >= f.lines.size())
+          fail($sformatf("stream %0d: L2 request for line %h after all %0d new lines of its pass", s, line,
+                         f.lines.size()));
+        else
+          fail($sformatf("stream %0d: L2 request %0d of the pass from operand %0d is for line %h, expected line %h",
+                         s, f.requests, f.first_op, line, f.lines[f.requests]));
+        return;
+      end else begin
+        f.drained++;
+        if (verbose)
+          note($sformatf("stream %0d: request for line %h while waiting to start at %h, %0d outstanding, store %s",
+                         s, line, f.lines.size() > 0 ? f.lines[0] : -1, outstanding_of(s),
+                         w == null ? "none" : $sformatf("acked %0d in %0d", w.acked, w.ack_cycle)));
+        if (f.drained == DRAIN_MAX + 1)
+          fail($sformatf("stream %0d: %0d L2 requests since cycle %0d before its %s", s, f.drained, f.created,
+                         f.known ? $sformatf("pass from operand %0d began at line %h with no return outstanding%s",
+                                             f.first_op, f.lines.size() > 0 ? f.lines[0] : -1,
+                                             f.waits_store ? " and the store acknowledged" : "")
+                                 : "stream opened"));
+        return;
+      end
+      k = f.requests;
+      f.req_cycle[k] = cycle;
+      q.pass = f;
+      q.index = k;
+      f.requests++;
     endtask
 
     // DECODER VIEW OF A TAKEN PACKET
@@ -765,6 +923,8 @@ module capuchin_se_tb;
       string why;
       bit follows;
 
+      if (verbose)
+        note($sformatf("packet kind %0d stream %0d taken", kind, s));
       if (head_pending) begin
         follows = head_store ? (kind == KIND_STORE_TAIL) : (kind == KIND_LOAD_TAIL && s == head_stream);
         if (!follows) begin
@@ -777,9 +937,8 @@ module capuchin_se_tb;
         KIND_LOAD_HEAD: begin
           head_cycle = cycle;
           e = new(s, cycle);
-          e.countable = stream_quiet(s);
-          request_check_done(s);
-          newest[s] = e;
+          new_pass(s, e, 0, null);
+          fetch[s].aborting = 1;
           a = new(cycle + ABORT_REVOKE, e);
           abort_q[s].push_back(a);
           last_abort[s] = cycle;
@@ -798,6 +957,8 @@ module capuchin_se_tb;
             why = d.check();
             if (why == "") begin
               head_epoch.open(d);
+              if (fetch[s] != null && fetch[s].e == head_epoch)
+                fetch[s].build();
               error_settle(s, 0);
             end else begin
               note($sformatf("descriptor rejected (%s): %s", why, d.describe()));
@@ -836,8 +997,8 @@ module capuchin_se_tb;
             store_close();
           else begin
             e = new(s, cycle);
-            request_check_done(s);
-            newest[s] = e;
+            new_pass(s, e, 0, null);
+            fetch[s].aborting = 1;
             a = new(cycle + ABORT_REVOKE, e);
             abort_q[s].push_back(a);
             last_abort[s] = cycle;
@@ -851,6 +1012,7 @@ module capuchin_se_tb;
     task credit_taken(int s);
       load_epoch e = cur[s];
       store_record w = waiting_store[s];
+      fetch_pass f = fetch[s];
       if (e.d == null) begin
         fail($sformatf("op_credit[%0d] while the stream is closed", s));
         return;
@@ -868,6 +1030,23 @@ module capuchin_se_tb;
           if ((outstanding[id].tag >> 5) == s && outstanding[id].issue <= e.start)
             fail($sformatf("op_credit[%0d] for a new descriptor while a return of the old one is outstanding", s));
       end
+
+      // A credited operand was read from the macros, so each of its lines came
+      // back from L2 at least four cycles before, in the current pass.
+      if (f != null && f.e == e && f.known && e.next >= f.first_op && e.next - f.first_op < f.op_last.size()) begin
+        if (!f.running)
+          fail($sformatf("op_credit[%0d] for operand %0d before the fetch from operand %0d began", s, e.next,
+                         f.first_op));
+        else begin
+          credits_traced++;
+          for (int i = f.first_index(e.next); i <= f.op_last[e.next - f.first_op]; i++)
+            if (i >= f.requests || f.ret_cycle[i] + 4 > cycle) begin
+              fail($sformatf("op_credit[%0d] for operand %0d before its line %h was returned in this pass", s,
+                             e.next, f.lines[i]));
+              break;
+            end
+        end
+      end
       e.next++;
       cred[s]++;
       last_credit[s] = cycle;
@@ -880,6 +1059,7 @@ module capuchin_se_tb;
       store_record st;
       bit must_abort;
       bit must_store;
+      bit draining;
       for (int s = 0; s < 4; s++) begin
         a = null;
         must_abort = 0;
@@ -889,6 +1069,12 @@ module capuchin_se_tb;
         end
         st = store_at_push.exists(cycle - D) ? store_at_push[cycle - D] : null;
         must_store = (st != null) && (st.must_hit[s] || credited_hit(st, s));
+        if (st != null && !must_store && pass_hit(st, s)) begin
+          must_store = 1;
+          prefetch_revokes++;
+        end
+        if (st != null && op_revoke[s] && steady(s, st.push))
+          strict_revokes++;
 
         if (op_revoke[s]) begin
           revokes_seen[s]++;
@@ -921,13 +1107,16 @@ module capuchin_se_tb;
         end else if (op_revoke[s]) begin
           cred[s] = 0;
           cur[s].next = cur[s].cons;
-          cur[s].countable = 0;
-          if (newest[s] != null)
-            newest[s].countable = 0;
+          // A store that hits a line still drained by an abort revokes, but
+          // the new descriptor need not wait for it, because the arbiter holds
+          // any request that the store covers.
+          draining = fetch[s] != null && fetch[s].aborting && !fetch[s].running;
+          new_pass(s, cur[s], cur[s].cons, draining ? null : st);
+          fetch[s].aborting = draining;
           store_revokes[s]++;
           store_revoke_cycle[s] = cycle;
           refetch_cycle[s] = NEVER;
-          if (st != null)
+          if (st != null && !draining)
             waiting_store[s] = st;
           if (fresh_read[s] == cycle)
             late_reads++;
@@ -1228,6 +1417,12 @@ module capuchin_se_tb;
         return;
       tag = int'(l2_req_tag);
       s = tag >> 5;
+      q = new();
+      q.tag = tag;
+      q.line = longint'(l2_req_line);
+      q.issue = cycle;
+      q.data = mem.read_line(q.line);
+      q.due = pick_due();
       if (judge) begin
         requests_total++;
         if (dut_credits <= 0)
@@ -1241,7 +1436,7 @@ module capuchin_se_tb;
             fail($sformatf("L2 request for line %h while the store pushed in cycle %0d is unacknowledged",
                            l2_req_line, stores_q[k].push));
         dut_credits--;
-        request_seen(s, longint'(l2_req_line));
+        pass_request(s, q.line, q);
         line_slot[longint'(l2_req_line) * 4 + s] = tag & 31;
         last_slot[s] = tag & 31;
         if (refetch_cycle[s] == NEVER)
@@ -1249,12 +1444,6 @@ module capuchin_se_tb;
         if (request_logging)
           request_log.push_back(s);
       end
-      q = new();
-      q.tag = tag;
-      q.line = longint'(l2_req_line);
-      q.issue = cycle;
-      q.data = mem.read_line(q.line);
-      q.due = pick_due();
       calendar[q.due] = request_id_next;
       outstanding[request_id_next] = q;
       request_id_next++;
@@ -1281,6 +1470,8 @@ module capuchin_se_tb;
         l2_ret_valid = 1;
         l2_ret_tag = 7'(q.tag);
         l2_ret_data = q.data;
+        if (q.pass != null)
+          q.pass.ret_cycle[q.index] = cycle;
         if (ph != PHASE_RUN)
           returns_in_reset++;
         if (cycle >= fill_from && cycle < fill_to)
@@ -1311,7 +1502,7 @@ module capuchin_se_tb;
         if (b == null) begin
           if (judge)
             fail("pt_out_valid without a fill-bus beat two cycles before");
-        end else if (pt_out_data != b.data)
+        end else if (pt_out_data != b.data && (judge || b.required))
           fail($sformatf("pt_out_data differs from the beat of cycle %0d", b.cycle));
       end else if (b != null && b.required)
         fail($sformatf("no pt_out_valid two cycles after the beat of cycle %0d", b.cycle));
@@ -1404,6 +1595,7 @@ module capuchin_se_tb;
             found = int'(x + 1 - b.cycle);
             break;
           end
+        pass_measured++;
         if (found > pass_latency_max)
           pass_latency_max = found;
         if (found < pass_latency_min)
@@ -1735,37 +1927,74 @@ module capuchin_se_tb;
       tick(40);
       rate = real'(fill_returns) / real'(window);
       $display("FIGURE fill_rate %0.3f", rate);
-      $display("FIGURE read_latency %0d", read_latency_max);
-      $display("FIGURE pass_latency %0d", pass_latency_max);
-      note($sformatf("read latency %0d to %0d over %0d reads, pass latency %0d to %0d", read_latency_min,
-                     read_latency_max, read_probe_count, pass_latency_min, pass_latency_max));
-      if (read_latency_min != 7 || read_latency_max != 7)
-        fail("measured read latency is not 7");
-      if (pass_latency_min != 3 || pass_latency_max != 3)
-        fail("measured pass latency is not 3");
+      latency_verdict();
       for (int s = 0; s < 4; s++)
         expect_no_revoke(s, 0, "workload");
+    endtask
+
+    // The read takes exactly 7 cycles from request to capture, within the
+    // compiler's limit of 7, and the pass-through 3, within the load-store
+    // unit's limit of 4.
+    task latency_verdict();
+      $display("FIGURE read_latency %0d", read_latency_max);
+      $display("FIGURE pass_latency %0d", pass_latency_max);
+      note($sformatf("read latency %0d to %0d over %0d reads, pass latency %0d to %0d over %0d beats",
+                     read_latency_min, read_latency_max, read_probe_count, pass_latency_min, pass_latency_max,
+                     pass_measured));
+      if (read_probe_count < 100 || pass_measured < 32)
+        fail($sformatf("only %0d reads and %0d fill-bus beats measured", read_probe_count, pass_measured));
+      if (read_latency_min != READ_DATA + 1 || read_latency_max != READ_DATA + 1)
+        fail($sformatf("read latency %0d to %0d cycles, the specification gives exactly 7", read_latency_min,
+                       read_latency_max));
+      if (pass_latency_min != PASS_DATA + 1 || pass_latency_max != PASS_DATA + 1)
+        fail($sformatf("pass-through latency %0d to %0d cycles, the specification gives 3", pass_latency_min,
+                       pass_latency_max));
+    endtask
+
+    // Both latencies alone, short enough for a netlist: every stream on both
+    // ports, one port at a time and both on one stream, beside a fill-bus beat
+    // in every cycle. Every read advances, so that a port never shows the
+    // same operand in two reads in a row and the first cycle that holds it
+    // is the latency.
+    task test_pipeline();
+      l2_low = 8;
+      l2_high = 24;
+      pt_percent = 100;
+      start();
+      for (int s = 0; s < 4; s++)
+        open_load(row_desc(s, 64'h0900_0000 + 64'h1_0000 * s, 80));
+      for (int s = 0; s < 4; s++)
+        wait_credits(s, 8);
+      measure = 1;
+      all_auto(1);
+      read_percent = 100;
+      advance_percent = 100;
+      both_percent = 30;
+      wait_all_consumed(3000);
+      all_auto(0);
+      measure = 0;
+      tick(20);
+      latency_verdict();
     endtask
 
     // R1: one stream read on every cycle that holds a credit until it runs dry.
     task test_drain();
       longint count;
-      longint busy_from;
       int gaps = 0;
       l2_low = 8;
       l2_high = 40;
       pt_percent = 30;
       start();
 
-      open_load(load_desc(0, 64'h0010_0000, 3, 1, 8, 512, 4096, 5));
-      wait_credits(0, 8);
-      busy_from = cycle;
-      read_auto[0] = 1;
-      read_percent = 100;
-      advance_percent = 100;
-      wait_consumed(0);
-      read_auto[0] = 0;
-      $display("FIGURE drain_rate %0.3f", real'(cur[0].total) / real'(last_read[0] - busy_from));
+      drain_rate_test(0, 64'h0010_0000, "drain_rate");
+
+      // The same at the longest L2 round trip of full rate, on every stream.
+      l2_low = 56;
+      l2_high = 63;
+      for (int t = 0; t < 4; t++)
+        drain_rate_test(t, 64'h0011_0000 + 64'h4000 * t, $sformatf("drain_rate_slow%0d", t));
+      l2_low = 8;
+      l2_high = 40;
 
       // The same with every line filled first, so that only the operand queue paces the reads.
       for (int t = 0; t < 4; t++)
@@ -1801,6 +2030,27 @@ module capuchin_se_tb;
       wait_all_consumed();
       all_auto(0);
       tick(50);
+    endtask
+
+    // One stream of one-line operands read on every credit, from its first
+    // eight credits to its last operand. It must give at least its share of
+    // the block's throughput, a quarter line per cycle.
+    task drain_rate_test(int s, longint base, string name);
+      longint busy_from;
+      real rate;
+      open_load(load_desc(s, base, 3, 1, 8, 512, 4096, 5));
+      wait_credits(s, 8);
+      busy_from = cycle;
+      read_auto[s] = 1;
+      read_percent = 100;
+      advance_percent = 100;
+      wait_consumed(s);
+      read_auto[s] = 0;
+      rate = real'(cur[s].total) / real'(last_read[s] + 1 - busy_from);
+      $display("FIGURE %s %0.3f", name, rate);
+      if (rate < DRAIN_RATE)
+        fail($sformatf("stream %0d drained at %0.3f lines per cycle with L2 answering in %0d to %0d cycles, below %0.2f",
+                       s, rate, l2_low, l2_high, DRAIN_RATE));
     endtask
 
     // A descriptor of 24 one-line operands fits in the ring, so every line is
@@ -1966,8 +2216,8 @@ module capuchin_se_tb;
         if (k >= 20 && store_revokes[1] == revokes)
           fail($sformatf("no revoke for a store whose line differs from the held line only in bit %0d", k));
         wait_stores_done();
-        if (k == 19 && (newest[1].requests != 1 || !newest[1].countable))
-          fail($sformatf("%0d L2 requests for a stream that reads one line", newest[1].requests));
+        if (k == 19 && (fetch[1] == null || !fetch[1].running || fetch[1].requests != 1))
+          fail($sformatf("%0d L2 requests for a stream that reads one line", fetch[1] == null ? 0 : fetch[1].requests));
         read_now(1);
       end
       read_auto[1] = 1;
@@ -2000,12 +2250,12 @@ module capuchin_se_tb;
           wait_stream_idle(s);
         tick(12);
         for (int s = 0; s < 4; s++) begin
-          held = newest[s].requests - cur[s].cons + (cur[s].cons > 0 ? 1 : 0);
-          if (!newest[s].countable || held != 32)
+          held = fetch[s].requests - cur[s].cons + (cur[s].cons > 0 ? 1 : 0);
+          if (!fetch[s].running || fetch[s].first_op != 0 || held != 32)
             fail($sformatf("stream %0d holds %0d lines at operand %0d, expected a full ring of 32", s, held,
                            cur[s].cons));
         end
-        line = newest[0].lines[newest[0].requests];
+        line = fetch[0].lines[fetch[0].requests];
         for (int s = 0; s < 4; s++)
           revokes[s] = store_revokes[s];
         open_store(load_desc(0, 64 * line + 8 * (round % 8), 3, 0, 64'h1_0000, 4));
@@ -2389,6 +2639,122 @@ module capuchin_se_tb;
       fail($sformatf("could not place an operand of stream %0d in slots 0 and 1", s));
     endtask
 
+    // Rows of 128 bytes from byte 36 take three lines: an operand with two
+    // new lines, then one with one. Over 32 rows the first line of each row
+    // meets every slot of the ring, so the head crosses the wrap in every way.
+    function se_descriptor ring_desc(int s, longint base, longint rows);
+      return load_desc(s, base + 36, 2, 1, 4, 32, 256, rows);
+    endfunction
+
+    // A quiet stream with operands left holds exactly the 32 slots of its
+    // ring: the head and 31 lines past it.
+    task ring_full_check(int s, string where);
+      fetch_pass f = fetch[s];
+      int held;
+      if (f == null || !f.running || cur[s].cons <= f.first_op || f.e != cur[s]) begin
+        fail($sformatf("stream %0d: no steady pass to count its ring %s", s, where));
+        return;
+      end
+      held = f.requests - f.op_last[cur[s].cons - 1 - f.first_op];
+      if (held != 32)
+        fail($sformatf("stream %0d holds %0d slots %s, expected a full ring of 32", s, held, where));
+    endtask
+
+    // Reads one operand at a time until the operand just consumed leaves the
+    // head of the ring in slot head, after taking two new lines if two is
+    // set. Then, with the queue and ring full, a store goes to the first
+    // line of the operand offset past the head, which must revoke, or with
+    // offset -1 to the first line of the consumed operand, behind the head,
+    // which must not.
+    task ring_trial(int s, int head, bit two, int offset);
+      longint l0;
+      longint l1;
+      longint last;
+      longint a;
+      int n;
+      bit op_two;
+      bit fresh;
+      bit found = 0;
+      int revokes;
+      longint target;
+      for (int k = 0; k < 100 && !found; k++) begin
+        wait_credits(s, 1);
+        cur[s].d.operand_lines(cur[s].cons, l0, l1, op_two);
+        last = -1;
+        if (cur[s].cons > 0) begin
+          cur[s].d.operand_lines(cur[s].cons - 1, a, last, fresh);
+          if (!fresh)
+            last = a;
+        end
+        fresh = (l0 != last);
+        found = slot_of(s, op_two ? l1 : l0) == head && (!two || (op_two && fresh));
+        target = l0;
+        read_now(s);
+      end
+      if (!found) begin
+        fail($sformatf("stream %0d: head never reached slot %0d in 100 operands", s, head));
+        return;
+      end
+      if (cur[s].total - cur[s].cons < 40) begin
+        fail($sformatf("stream %0d: only %0d operands left for a ring trial", s, cur[s].total - cur[s].cons));
+        return;
+      end
+      wait_credits(s, 8);
+      wait_stream_idle(s);
+      tick(20);
+      ring_full_check(s, $sformatf("with the head in slot %0d", head));
+      if (offset >= 0) begin
+        cur[s].d.operand(cur[s].cons + offset, a, n);
+        target = a >> 6;
+      end
+      open_store(single_store(target * 64 + 8 * ((offset + 3) % 8), 3));
+      revokes = store_revokes[s];
+      push_now();
+      tick(D + 2);
+      if (offset < 0 && store_revokes[s] != revokes)
+        fail($sformatf("stream %0d revoked for line %h behind the head in slot %0d", s, target, head));
+      if (offset >= 0 && store_revokes[s] == revokes)
+        fail($sformatf("stream %0d did not revoke for line %h of the operand %0d past the head in slot %0d", s, target,
+                       offset, head));
+      wait_stores_done();
+    endtask
+
+    task ring_test(longint base);
+      int heads[9] = '{0, 0, 0, 1, 1, 1, 0, 1, 31};
+      bit twos[9] = '{0, 0, 0, 1, 1, 1, 0, 1, 0};
+      int offsets[9] = '{0, 1, 2, -1, 0, 2, 12, 20, 1};
+      lsu_low = 2;
+      lsu_high = 6;
+
+      // Every stream at full rate over several turns of the ring, with the
+      // assembler often waiting for a slot that was just reserved again.
+      l2_low = 20;
+      l2_high = 63;
+      for (int t = 0; t < 4; t++)
+        open_load(ring_desc(t, base + 64'h1_0000 * t, 60));
+      all_auto(1);
+      read_percent = 100;
+      advance_percent = 100;
+      both_percent = 20;
+      wait_all_consumed();
+      for (int t = 0; t < 4; t++)
+        open_load(load_desc(t, base + 64'h1_0000 * t + 64'h8000, 3, 0, 8, 800));
+      wait_all_consumed();
+      all_auto(0);
+      both_percent = 0;
+
+      l2_low = 8;
+      l2_high = 40;
+      for (int t = 0; t < 4; t++) begin
+        open_load(ring_desc(t, base + 64'h4_0000 + 64'h1_0000 * t, 2000));
+        for (int k = 0; k < 9; k++)
+          ring_trial(t, heads[k], twos[k], offsets[k]);
+        send(close_packet(t, 0));
+        wait_sender();
+      end
+      wait_l2_idle();
+    endtask
+
     task test_order();
       longint x = 64'h0200_0000;
       int offsets[7] = '{-1, 0, 1, 7, 8, 9, 40};
@@ -2466,6 +2832,7 @@ module capuchin_se_tb;
       tag_slot_test(x + 64'h10_0000);
       sweep_test(x + 64'h2_0000, 100);
       window_test(x + 64'h20_0000);
+      ring_test(x + 64'h30_0000);
       tick(50);
     endtask
 
@@ -2719,6 +3086,51 @@ module capuchin_se_tb;
     // so every generator must agree on the wrapped address for the line to
     // be shared. Stream 0 steps down by the region size less 16 bytes, stream
     // 1 up by it, and streams 2 and 3 by the whole region either way.
+    // Steps of 1 and 2 byte elements that land one or two bytes outside the
+    // region, below its start or at its end, and the same steps at the ends
+    // of the address space without a region, at each of the four levels. A
+    // negative entry of starts counts back from the end of the region.
+    task region_edge_test(longint base);
+      longint starts[12] = '{2, 3, 2, 1, 0, 2, 0, 4, -3, -6, -6, -4};
+      longint steps[12] = '{-3, -4, -4, -2, -1, -4, -2, -6, 2, 4, 4, 2};
+      int sizes[12] = '{0, 0, 0, 0, 0, 1, 1, 1, 0, 0, 1, 1};
+      longint lengths[5] = '{1, 2, 3, 5, 7};
+      se_descriptor d;
+      longint lines;
+      longint w;
+      longint region;
+      longint offset;
+      int place;
+      for (int k = 0; k < 12; k++)
+        for (int level = 0; level < 4; level++) begin
+          for (int t = 0; t < 4; t++) begin
+            lines = lengths[(k + level + t) % 5];
+            w = 64 * lines;
+            place = (k + level + t) % 4;
+            case (place)
+              0: region = base + 64'h1000 * t;
+              1: region = 0;
+              2: region = 0;
+              default: region = ADDRESS_SPACE - w;
+            endcase
+            if (place == 2)
+              offset = starts[k] < 0 ? ADDRESS_SPACE + starts[k] : starts[k];
+            else
+              offset = region + (starts[k] < 0 ? w + starts[k] : starts[k]);
+            d = load_desc(t, offset, sizes[k], 0, 0, 1, 0, 1, 0, 1, 0, 1, region / 64, place == 2 ? 0 : lines);
+            d.stride[level] = steps[k];
+            d.count[level] = 6;
+            if (d.check() != "")
+              fail($sformatf("bench descriptor for a region edge is illegal (%s): %s", d.check(), d.describe()));
+            open_load(d);
+          end
+          all_auto(1);
+          read_percent = 100;
+          wait_all_consumed();
+          all_auto(0);
+        end
+    endtask
+
     task region_sweep_test(longint base);
       longint sizes[7] = '{37, 100, 129, 300, 1000, 4097, 40000};
       longint w;
@@ -2803,6 +3215,7 @@ module capuchin_se_tb;
       tick(20);
 
       region_sweep_test(r + 64'h10_0000);
+      region_edge_test(r + 64'h20_0000);
 
       // Every rule on stream 2, closed.
       send(close_packet(2, 0));
@@ -2943,6 +3356,57 @@ module capuchin_se_tb;
       read_auto[1] = 0;
     endtask
 
+    // Resets of the minimum length whose fall lands in each cycle of a
+    // descriptor's transfer and decoding, of a push up to its st_valid, and
+    // of a read up to its operand, with traffic on every port and L2
+    // replies arriving while reset is low. Each is followed by an access in
+    // the first cycle that dsc_ready allows.
+    task reset_phase_test(longint area);
+      longint mark;
+      longint limit;
+      longint heads;
+      se_descriptor d;
+      for (int k = 0; k < 22; k++) begin
+        traffic(area + 64'h1_0000 * k);
+        tick(100 + 7 * k);
+        limit = cycle + 400;
+        if (k < 10) begin
+          d = row_desc(2, area + 64'h1_0000 * k + 64'h8000, 50);
+          heads = head_cycle;
+          send(d.head_packet());
+          send(d.tail_packet());
+          while (head_cycle == heads) begin
+            if (cycle > limit)
+              give_up("a head packet to reset on");
+            tick(1);
+          end
+          mark = head_cycle + k + 1;
+        end else if (k < 14) begin
+          st_auto = 0;
+          st_plan = 1;
+          while (st_plan > 0) begin
+            if (cycle > limit)
+              give_up("a push to reset on");
+            tick(1);
+          end
+          mark = last_push + k - 9;
+        end else begin
+          while (last_read[0] != cycle) begin
+            if (cycle > limit)
+              give_up("a read to reset on");
+            tick(1);
+          end
+          mark = last_read[0] + k - 13;
+        end
+        wait_cycle(mark - 1);
+        reset_block(RESET_CYCLES, 1, 0);
+        quiet_traffic();
+        if (fall_cycle != mark)
+          fail($sformatf("reset fell in cycle %0d, planned for %0d", fall_cycle, mark));
+        first_access(area + 64'h1_0000 * k + 64'hC000);
+      end
+    endtask
+
     // R7: minimum reset in mid-traffic from a random start.
     task test_reset();
       longint area = 64'h0500_0000;
@@ -2981,6 +3445,8 @@ module capuchin_se_tb;
           fail("no L2 reply arrived during the reset");
         first_access(area + 64'h1_0000 + 64 * 100 * (k + 1));
       end
+
+      reset_phase_test(area + 64'h100_0000);
 
       traffic(area + 64'h8_0000);
       tick(500);
@@ -3226,7 +3692,8 @@ module capuchin_se_tb;
       for (int s = 0; s < 4; s++) begin
         cur[s] = new(s, 0);
         prev[s] = null;
-        newest[s] = null;
+        fetch[s] = null;
+        pass_store[s] = null;
         cred[s] = 0;
         last_abort[s] = -1000;
         closed_since[s] = -1000;
@@ -3262,15 +3729,16 @@ module capuchin_se_tb;
       end
       case (test)
         "workload":   watchdog = 12000;
-        "drain":      watchdog = 12000;
+        "drain":      watchdog = 20000;
         "alias":      watchdog = 20000;
-        "order":      watchdog = 30000;
+        "order":      watchdog = 45000;
         "held":       watchdog = 16000;
-        "descriptor": watchdog = 16000;
-        "reset":      watchdog = 10000;
+        "descriptor": watchdog = 24000;
+        "reset":      watchdog = 16000;
         "stall":      watchdog = 10000;
         "latency":    watchdog = 10000;
         "random":     watchdog = 16000;
+        "pipeline":   watchdog = 4000;
         default:      watchdog = 100;
       endcase
       $display("run %s, seed %0d, clock %0.3f ns", test, seed, period);
@@ -3285,6 +3753,7 @@ module capuchin_se_tb;
         "stall":      test_stall();
         "latency":    test_latency();
         "random":     test_random();
+        "pipeline":   test_pipeline();
         default:      fail($sformatf("unknown run %s", test));
       endcase
       finish_run();
