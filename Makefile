@@ -49,6 +49,8 @@ SETTINGS_place := macro_libs place_density scan_chains scan_band partition_maste
 SETTINGS_cts := macro_libs regfile_master setup_margin hold_margin partition_leaf_offset
 SETTINGS_groute := macro_libs setup_margin hold_margin min_route_layer min_clock_layer max_route_layer
 SETTINGS_droute := min_route_layer min_clock_layer max_route_layer
+SETTINGS_eco := macro_libs eco_setup_margin eco_hold_margin eco_slew_margin min_route_layer min_clock_layer \
+  max_route_layer
 SETTINGS_finish := macro_libs
 SETTINGS_abstract := macro_libs
 
@@ -99,7 +101,16 @@ $$($(1)_dir)/droute.sig: $$($(1)_dir)/groute.odb FORCE
 $$($(1)_dir)/droute.odb: $$($(1)_dir)/droute.sig
 	$$(call run_stage,$(1),droute,$(OPENROAD) flow/lib/droute.tcl)
 
-$$($(1)_dir)/finish.sig: $$($(1)_dir)/droute.odb $$(LAYOUTS_$(1)) FORCE
+# The ECO repairs the routed database on extracted parasitics and routes it
+# again. The top's repair reads the partition's views.
+$$($(1)_dir)/eco.sig: $$($(1)_dir)/droute.odb $$(VIEWS_$(1)) FORCE
+	@mkdir -p $$($(1)_dir) && $$(call settings,$(1),eco)
+	@flow/lib/stamp.sh $$@ $$< $$(VIEWS_$(1)) $$($(1)_setup) flow/lib/eco.tcl flow/lib/droute.tcl $$($(1)_dir)/eco.settings
+$$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.sig
+	$$(call run_stage,$(1),eco,$(OPENROAD) flow/lib/eco.tcl)
+	$$(call run_stage,$(1),eco_route,ROUTE_INPUT=eco_groute ROUTE_OUTPUT=eco $(OPENROAD) flow/lib/droute.tcl)
+
+$$($(1)_dir)/finish.sig: $$($(1)_dir)/eco.odb $$(LAYOUTS_$(1)) FORCE
 	@mkdir -p $$($(1)_dir) && $$(call settings,$(1),finish)
 	@flow/lib/stamp.sh $$@ $$< $$(LAYOUTS_$(1)) $$($(1)_setup) flow/lib/finish.tcl flow/lib/gds.py $$($(1)_dir)/finish.settings
 $$($(1)_dir)/finish.odb: $$($(1)_dir)/finish.sig
@@ -120,6 +131,7 @@ place-$(1): $$($(1)_dir)/place.odb
 cts-$(1): $$($(1)_dir)/cts.odb
 groute-$(1): $$($(1)_dir)/groute.odb
 droute-$(1): $$($(1)_dir)/droute.odb
+eco-$(1): $$($(1)_dir)/eco.odb
 finish-$(1): $$($(1)_dir)/finish.odb
 abstract-$(1): $$($(1)_dir)/$(1).lef
 # Reads whatever the block's placement left, and fails without one.
@@ -129,7 +141,7 @@ report-$(1): $$($(1)_dir)/$$(REPORT_STAGE).odb
 	$$(call run_stage,$(1),report_$$(REPORT_STAGE),REPORT_STAGE=$$(REPORT_STAGE) $(OPENROAD) flow/lib/report.tcl)
 clean-$(1):
 	rm -rf $$($(1)_dir)
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) droute-$(1) finish-$(1) abstract-$(1) check-floorplan-$(1) report-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) droute-$(1) eco-$(1) finish-$(1) abstract-$(1) check-floorplan-$(1) report-$(1) clean-$(1)
 endef
 
 SDC_$(PARTITION) ?= constraints/$(PARTITION).func.sdc
@@ -289,7 +301,7 @@ clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,$(BLOCKS))
 
 # GATE-LEVEL LATENCY AND MUTANT PROOFS
-gate-latency: $(BUILD_DIR)/$(TOP)/finish.odb $(BUILD_DIR)/$(PARTITION)/finish.odb
+gate-latency:
 	BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(CHECK_THREADS) tests/cases/gate_latency.sh
 
 mutant-proofs:

@@ -24,3 +24,9 @@ top-groute-6,c4685b5,capuchin_se,groute,0.0,0.0,9.1,0,,59385,,against part-route
 part-route-5,327aab4,se_channel,groute,,,,,,,,stopped: M5 straps of 0.216 um every 1.8 um for IR drop; global route stayed in its incremental pass for 40 min
 top-route-2,327aab4,capuchin_se,finish,-29.0,-51.5,-8.9,0,0,,34756,against part-route-3 views; droute 29 min on 12 threads; flat setup -97.1 ps and hold -9.3 ps at FF with the spine 105 ps ahead of the partitions; sign-off capuchin_se_2
 top-route-3,this record,capuchin_se,finish,-30.8,-53.9,-9.5,0,,59413,35153,spine target +105 ps (partition_leaf_offset) and margins 20/15; flat setup -30.8 ps (3 arbiter endpoints) and hold -6.8 ps at SS; sign-off capuchin_se_3
+gate-top-3,f851440,capuchin_se,gatesim,,,,,,,,gate-level latency on top-route-3 with part-route-3 netlists: read 7 and pass-through 3 cycles (tests/cases/gate_latency.sh)
+part-eco-1,after f851440 (first ECO script),se_channel,finish,8.1,0.0,10.6,0,0,6250,37298,ECO on part-route-3: 38 cells added; slew 19 pins over (worst 329 ps); sign-off se_channel_5
+top-eco-1,after f851440 (first ECO script),capuchin_se,finish,-1.5,-1.5,-2.4,0,0,,35706,ECO on top-route-3 against part-eco-1 views: 553 cells added; hold -2.4 ps at FF; slew 89 pins over (worst 426 ps); flat setup -4.7 ps; sign-off capuchin_se_4
+gate-eco-1,after f851440 (first ECO script),capuchin_se,gatesim,,,,,,,,gate-level latency on top-eco-1 with part-eco-1 netlists: read 7 and pass-through 3 cycles
+part-route-6,this record,se_channel,droute,-2.0,-3.4,11.3,0,0,,,strap pair over every register-file column and supply pins in pieces under the top's M8; droute 33 min on 5 threads
+part-eco-2,this record,se_channel,finish,4.0,0.0,7.5,0,0,6291,37603,ECO on part-route-6 (full global route after legalization): 331 cells added; IR 0.24% VDD and 0.35% VSS; slew 3 pins over; sign-off se_channel_7 (SIGNOFF OPEN on slew alone)

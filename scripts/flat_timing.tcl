@@ -112,6 +112,20 @@ foreach delay $delays {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
   report_checks -path_delay $delay -through $boundary -format full_clock_expanded -fields {capacitance slew input_pin} -digits 1
+
+  # Worst path of each boundary bus, for the bus plan
+  set buses {}
+  foreach pin $boundary {
+    regsub {\[[0-9]+\]$} [regsub {^[^/]+/} [get_full_name $pin] {}] {} name
+    dict lappend buses $name $pin
+  }
+  puts "worst $check slack by boundary bus:"
+  foreach name [lsort [dict keys $buses]] {
+    set path [lindex [find_timing_paths -path_delay $delay -through [dict get $buses $name] -group_path_count 1] 0]
+    if {[llength $path] > 0} {
+      puts [format "  %-20s %8.1f ps" $name [get_property $path slack]]
+    }
+  }
 }
 
 finish

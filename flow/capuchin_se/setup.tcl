@@ -42,6 +42,13 @@ set place_density 0.60
 set setup_margin 20
 set hold_margin 15
 
+# The ECO repairs on extracted parasitics, and its detailed route redraws
+# every wire. That route cost the arbiter's paths 12 ps of setup and raised
+# repaired slews by up to 28% (first ECO on top-route-3 and part-route-3).
+set eco_setup_margin 20
+set eco_hold_margin 8
+set eco_slew_margin 40
+
 # CLOCK
 # The partition view's clock-tree path ends at the partition's gate
 # clones, a gate short of its registers, and the routed spine trees come

@@ -9,7 +9,7 @@ read_db $build/$stage.odb
 set_wire_parasitics
 
 # PARASITICS
-if {$stage in {droute finish}} {
+if {$stage in {droute eco finish}} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
   estimate_parasitics -placement

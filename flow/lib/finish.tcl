@@ -1,9 +1,9 @@
 source flow/lib/load.tcl
-open_stage droute SS none
+open_stage eco SS none
 set dbblock [ord::get_db_block]
 
 # ROUTING VIOLATIONS
-set drc [open $build/reports/droute_drc.rpt]
+set drc [open $build/reports/eco_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $drc]]
 close $drc
 puts "routing violations left: $violations"

@@ -1,6 +1,6 @@
 source flow/lib/load.tcl
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "finish"}]
-open_stage $stage {SS FF} [expr {$stage in {droute finish} ? "extracted" : "placement"}]
+open_stage $stage {SS FF} [expr {$stage in {droute eco finish} ? "extracted" : "placement"}]
 set dbblock [ord::get_db_block]
 
 # CELLS BY THRESHOLD VOLTAGE

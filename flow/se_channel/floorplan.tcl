@@ -189,7 +189,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+# The 5.4 um straps are offset to keep about 0.3 um clear of the register-file pairs below.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.242
+
+# Register-file straps
+# IR analysis draws each register file's current at the middle of its eleven
+# M4 supply stripes, which are only 0.096 um high. A pair of 0.216 um straps
+# centred on every macro takes it up through two bar vias a stripe, with no run
+# along M4. The straps run the core's full height, because a strap over a
+# macro alone would be an island, which the grid check rejects.
+set regfile_strap 0.216
+set regfile_gap 0.072
+set column_pitch [expr {[lindex $slot_x 2] - [lindex $slot_x 0]}]
+foreach slot {0 1} {
+  set centre [expr {[lindex $slot_x $slot] + $macro_width / 2 - $core_margin}]
+  add_pdn_stripe -grid core -layer M5 -width $regfile_strap -spacing $regfile_gap -pitch $column_pitch \
+    -offset [expr {$centre - $regfile_strap - $regfile_gap / 2}] -number_of_straps [expr {$per_row / 2}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -198,3 +214,37 @@ define_pdn_grid -name regfile -voltage_domains CORE -macro -cells $regfile_maste
 add_pdn_connect -grid regfile -layers {M4 M5}
 
 pdngen
+
+# Supply pins in pieces
+# IR analysis at the top draws a hardened block's current at the middle of
+# each of its pin shapes. A strap that is one 140 um pin therefore takes its
+# share of 126 mA at the partition's centre line and carries it along 0.12 um
+# of M5 to the nearest M8 crossing. Each strap's pin is cut into pieces of up
+# to 10.8 um instead, each centred where an M8 strap of its net crosses at
+# the top, so the current enters at the crossings. The top's M8 straps repeat
+# every 10.8 um, and both partition rows sit at the same phase of that pitch
+# (VDD at 5.2 um and VSS at 2.0 um above the partition's lower edge).
+set mesh_pitch 10.8
+set mesh_phase {VDD 5.2 VSS 2.0}
+foreach {name phase} $mesh_phase {
+  set bterm [$dbblock findBTerm $name]
+  set straps {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  foreach strap $straps {
+    lassign $strap layer x_min y_min x_max y_max
+    for {set y [expr {round($phase * $dbu)}]} {$y < $y_max} {incr y [expr {round($mesh_pitch * $dbu)}]} {
+      set half [expr {min(round($mesh_pitch / 2 * $dbu), $y - $y_min, $y_max - $y)}]
+      if {$half < round(0.4 * $dbu)} {
+        continue
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer $x_min [expr {$y - $half}] $x_max [expr {$y + $half}]
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}

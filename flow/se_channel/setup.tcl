@@ -40,6 +40,13 @@ set place_density 0.60
 set setup_margin 10
 set hold_margin 16
 
+# The ECO repairs on extracted parasitics, and its detailed route redraws
+# every wire. That route moved setup by up to 3 ps and raised repaired slews
+# by up to 28% (first ECO on part-route-3).
+set eco_setup_margin 10
+set eco_hold_margin 8
+set eco_slew_margin 40
+
 # SCAN
 set scan_chains 8
 set max_chain_length 1600
