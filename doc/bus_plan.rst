@@ -75,4 +75,42 @@ The flow buffers long nets itself, so the repeaters are where the placer and the
 Proof
 -----
 
-Flat timing of both levels with extracted parasitics (``make flat-timing``) is the proof that the stations and routes meet the clock. Its figures are in the runs table.
+Flat timing of both levels with extracted parasitics (``make flat-timing``) is the proof that the stations and routes meet the clock. The worst slack of the paths through each group of partition pins is below, from the top of run top-eco-2 with the partition of part-eco-2 (setup at SS, hold at SS and FF, mode ``func``). Every bus across the boundary meets both. The one setup miss of that run lies inside the spine's arbiter, not on a bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus (partition pins)
+     - Setup, SS (ps)
+     - Hold, SS (ps)
+     - Hold, FF (ps)
+   * - L2 return (``ret_data``, ``ret_slot``, ``ret_valid``)
+     - 56.3 (``ret_data``)
+     - 124.4 (``ret_valid``)
+     - 42.4 (``ret_valid``)
+   * - stream heads and reads (``hd_data``, ``hd_credit``, ``hd_revoke``, ``rd_valid``, ``rd_advance``)
+     - 252.7 (``hd_data``)
+     - 155.7 (``hd_data``)
+     - 59.5 (``rd_advance``)
+   * - requests (``req_line``, ``req_slot``, ``req_valid``, ``req_credit``)
+     - 447.4 (``req_valid``)
+     - 181.6 (``req_valid``)
+     - 95.8 (``req_credit``)
+   * - store tags (``sa_tag0``, ``sa_tag1``, ``sa_two``, ``sa_valid``, ``sa_seq``, ``sa_acked``)
+     - 174.4 (``sa_tag1``)
+     - 213.6 (``sa_tag1``)
+     - 99.0 (``sa_two``)
+   * - configuration (``cfg_addr``, ``cfg_data``, ``cfg_valid``)
+     - 23.7 (``cfg_data``)
+     - 222.1 (``cfg_data``)
+     - 104.8 (``cfg_data``)
+   * - scan (``scan_in``, ``scan_out``)
+     - 109.8 (``scan_out``)
+     - 168.0 (``scan_in``)
+     - 94.4 (``scan_in``)
+   * - reset (``rst_n``)
+     - 564.6 (``rst_n``)
+     - 204.5 (``rst_n``)
+     - 103.7 (``rst_n``)
+
+The use at the cuts and the repeater counts above are from ``top-groute-4`` and have not been measured again on the latest layout.

@@ -209,3 +209,52 @@ The clock structure of the specification replaced the tree builder's trees after
      - The Scan section now says that a flop with an asynchronous reset keeps it and takes scan data through a mux on D.
      - The scan rule check in CI and the scan shift simulation of both levels
 
+
+Review of the power grid change
+-------------------------------
+
+The grid of both levels changed after the closing pass (runs record "IR drop at both levels"). A reviewer who had no part in it checked the grid scripts, the integration notes and the run record against the requirements, by hand calculation from the scripts, the technology LEF and sign-off's current and voltage maps. No layout tool was run for the review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The partition's supply pins are 10.8 um pieces, and its own analysis holds each whole piece at the supply, while the top feeds a piece only under its 2 um M8 crossing. The M5 run from a crossing to a register file carries 92% of the register file's current and is counted at neither level, about 10 mV on VDD and 13 mV on VSS in a one-dimensional estimate, so the 3% of each rail is not shown across the levels.
+     - serious
+     - Not taken yet. Pins cut to the M8 footprint put the run into the partition's analysis, which then needs wider register-file straps or more M8 crossings over the register-file rows.
+     - Listed as ``ir-across-levels`` in the pending list; sign-off's IR check of each level
+   * - G2
+     - The top was first described with estimates only.
+     - minor
+     - The top was routed on the new grid (top-route-4, top-eco-2) and its figures come from ``capuchin_se_5``.
+     - ``capuchin_se_5``
+   * - G3
+     - The grid script called 2 um the maximum width of M8 and M9, but only M8 has a maximum width in the technology LEF.
+     - minor
+     - Comment and run record corrected.
+     - None needed
+   * - G4
+     - M9 straps over 1.805 um wide fall under the kit's minimum-cut rule for vias from above, which the SoC's vias onto the block's M9 must meet.
+     - minor
+     - Stated in the integration notes (Power).
+     - None needed
+   * - G5
+     - The register-file pair is centred 0.108 um off the register file, with 0.186 and 0.402 um to the 5.4 um straps on its two sides, because the script takes the strap offset as the pair's lower edge while pdngen places the first strap's centre there. Spacing is met.
+     - minor
+     - Not taken yet; an offset of the centre less half the pair's width and gap centres it.
+     - Sign-off's DRC of the partition
+   * - G6
+     - The pin pieces rest on the top's M8 phase at both partition rows, which holds only because the rows sit a whole number of 10.8 um pitches apart. A partition 6.48 um taller would leave the north rows' VSS crossings in the gaps between pieces.
+     - minor
+     - Not taken yet; the top's floorplan should stop unless both rows are in phase.
+     - None yet
+   * - G7
+     - The integration notes mixed figures of the new and the previous grid.
+     - minor
+     - Intro, clock, power and open items renewed from ``capuchin_se_5`` and ``se_channel_7``; the port timing table is still from ``capuchin_se_1`` and says so.
+     - None needed

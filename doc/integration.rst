@@ -3,7 +3,7 @@ Capuchin-SE integration notes
 
 Capuchin-SE is delivered to the SoC as one hard block, ``capuchin_se``, placed between L2 and its DSP core. L2 and the incoming fill bus meet it on the north edge. The core, the load-store unit and the outgoing fill bus meet it on the south edge. Inside, four hardened partitions ``se_channel`` sit around a spine of top-level logic, and the SoC sees none of that structure. The ports and their behaviour are specified in the interface document, and the rules below are the ones that the SoC, L2 and the load-store unit must keep.
 
-Every figure names the run that gave it. Run names are those of the runs table and of the sign-off runs. The latest layout is the top of run top-route-3, whose sign-off is ``capuchin_se_3``, with the partition of run part-route-3, whose sign-off is ``se_channel_4``. Some sections still give the figures of the previous layout (top-route-1 with part-route-2, sign-off ``capuchin_se_1`` and ``se_channel_2``) and say so. The design is not signed off, and the misses are listed in the project's pending list.
+Every figure names the run that gave it. Run names are those of the runs table and of the sign-off runs. The latest layout is the top of run top-eco-2, whose sign-off is ``capuchin_se_5``, with the partition of run part-eco-2, whose sign-off is ``se_channel_7``. Some sections still give the figures of the previous layout (top-route-1 with part-route-2, sign-off ``capuchin_se_1`` and ``se_channel_2``) and say so. The design is not signed off, and the misses are listed in the project's pending list.
 
 Outline and pins
 ----------------
@@ -62,7 +62,7 @@ Clock
 
 Port timing is counted from the mean clock arrival at the top's own registers, which hold every functional port. This mean is the block's insertion delay as the SoC sees it. The SoC's tree must clock the registers on the other side of every port at the same time, so it must reach ``clk`` early by that insertion delay at every corner. A difference between the two arrivals comes straight out of the port budgets below.
 
-The figures in this section are from ``make clock-check`` on the top of run top-route-3 (sign-off ``capuchin_se_3``) read flat with the partition of part-route-3 (``se_channel_4``).
+The figures in this section are from ``make clock-check`` on the top of run top-eco-2 (sign-off ``capuchin_se_5``) read flat with the partition of part-eco-2 (``se_channel_7``).
 
 .. list-table::
    :header-rows: 1
@@ -72,23 +72,23 @@ The figures in this section are from ``make clock-check`` on the top of run top-
      - TT
      - FF
    * - mean arrival at the top's 6,351 registers (ps), the reference for port timing
-     - 635.6
-     - 453.7
-     - 348.4
+     - 637.3
+     - 455.6
+     - 347.9
    * - spread of the top's registers (ps)
-     - 593.9 to 671.5
-     - 432.2 to 476.3
-     - 336.4 to 363.7
+     - 593.6 to 674.4
+     - 432.1 to 479.0
+     - 336.4 to 362.7
    * - spread of the partitions' registers (ps)
-     - 606.7 to 683.0
-     - 444.7 to 493.1
-     - 343.8 to 388.0
+     - 607.3 to 682.3
+     - 444.8 to 492.6
+     - 343.3 to 388.7
    * - slew at the ``clk`` pin (ps)
-     - 23.8
-     - 15.7
+     - 23.7
+     - 15.6
      - 11.8
 
-The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in ``capuchin_se_3``.
+The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in ``capuchin_se_5``.
 
 The SDC models the driver of ``clk`` as a ``BUFx2``. The pin drives one BUFx24 beside it, the root of the top's trunk, so its slew stays under 25 ps at SS. The SoC's clock driver must give 60 ps or less at ``clk``. We have not yet measured the input capacitance that it must drive.
 
@@ -235,11 +235,13 @@ The block has 32 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k ru
 Power
 -----
 
-Each partition has M1 and M2 rails and M5 straps, with its supply pins on M5. The top adds M1 and M2 rails and M5 straps in the spine and bars (0.12 um wide on a 5.4 um pitch), and a mesh over the whole die of M8 horizontal and M9 vertical straps. These are 1.6 um wide, 1.6 um apart, and on a 10.8 um pitch for each net. Stacked vias join M5 to M8 over the spine and over the partitions' supply pins. M6 and M7 carry no straps. The block's supply pins are its M9 straps.
+Each partition has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch. A pair of 0.216 um M5 straps runs the full height over the middle of every register-file column, so that each register file meets its own straps and takes its current straight up from its M4 supply stripes. The partition's supply pins are pieces of its M5 straps, each up to 10.8 um long and centred where an M8 strap of the same net crosses in the top (VDD 5.2 um and VSS 2.0 um above the partition's south edge, then every 10.8 um). The partition's pins are therefore tied to the top's M8 pitch and phase, and a change of either needs new partition views. The M9 straps are wider than 1.805 um, so the kit's rules ask for at least two cuts in every via that lands on them from above.
+
+The top adds M1 and M2 rails and M5 straps in the spine and bars (0.12 um wide on a 5.4 um pitch), and a mesh over the whole die of M8 horizontal and M9 vertical straps, 2.0 um wide on a 10.8 um pitch for each net. Stacked vias join M5 to M8 over the spine and over the partitions' supply pins, with single V5 and V6 cuts on their own M6 pads. M6 and M7 carry no straps. The block's supply pins are its M9 straps.
 
 We assume that the SoC feeds M9 from a 16 um bump pad on a 50 um pitch for each rail. VDD pads are centred at (25 + 50i, 25 + 50j) um from the die's south-west corner, and VSS pads 25 um further in both directions, which gives 36 VDD and 30 VSS pads on this die. Sign-off feeds the grid at points along the M9 straps under each pad, generated by ``make sources``. If the SoC's bump plan differs, the IR figures below do not hold.
 
-The 3% static IR drop of each rail is shared as 2.5% for the top and 0.5% for the partition, because their drops add. Each register file counts 2 mW, which is 96 mW for the 48 register files.
+The 3% static IR drop of each rail is shared as 2.5% for the top and 0.5% for the partition, because their drops add. Sign-off adds the 2 mW of each register file to the power that its Liberty view gives at the workload's activity, so each register file counts 6.7 mW, 80.7 mW of a partition's 88.6 mW. The drop figures are therefore higher than a flat 2 mW a register file would give.
 
 .. list-table::
    :header-rows: 1
@@ -248,19 +250,19 @@ The 3% static IR drop of each rail is shared as 2.5% for the top and 0.5% for th
      - Value
      - Run
    * - Block power at TT, partitions included
-     - 376.4 mW
-     - ``capuchin_se_2``
+     - 377.7 mW
+     - ``capuchin_se_5``
    * - Partition power at TT, register files included
-     - 88.5 mW
-     - ``se_channel_4``
+     - 88.6 mW
+     - ``se_channel_7``
    * - Top's static IR drop, limit 2.5%
-     - VDD 11.0%, VSS 16.8%, worst at the partitions' centres
-     - ``capuchin_se_3``
+     - VDD 2.29%, VSS 1.69%
+     - ``capuchin_se_5``
    * - Partition's static IR drop, limit 0.5%
-     - VDD 2.09%, VSS 2.21%, worst at a register file
-     - ``se_channel_4``
+     - VDD 0.24%, VSS 0.35%
+     - ``se_channel_7``
 
-The power comes from the activity of the testbench's workload run (seed 1, 4,347 cycles at 1.176 ns, with the four streams filling at 1.0 line per cycle and 1,305 stores). The partitions' timing views now carry their power, which the views of the previous layout did not (``capuchin_se_1`` read 25.4 mW for the spine alone). Both IR figures are over their shares and the grid will change (runs record "Closure pass").
+The power comes from the activity of the testbench's workload run (seed 1, 4,347 cycles at 1.176 ns, with the four streams filling at 1.0 line per cycle and 1,305 stores). The top's analysis takes each partition's current in at the middle of each of its supply pins, which is why the pins are cut into pieces at the M8 crossings (runs record "IR drop at both levels").
 
 Estimates
 ---------
@@ -268,22 +270,23 @@ Estimates
 The register files (``fakeregfile_32x46``) have a typical view only, which is used at every corner with a 10% derate in place of 5%. These figures rest on it and are estimates:
 
 - every timing figure of a path into or out of a register file, which includes the partition's internal timing and the flat timing of both levels,
-- the 2 mW that each register file counts for power and IR drop.
+- the power that each register file counts for power and IR drop.
 
 The top's port timing does not pass through a register file.
 
 Views
 -----
 
-``make handoff`` writes the GDS, LEF, a Liberty view for each corner, the netlist, the SPEF and the SDC of each mode for both levels. It has not been run yet.
+``make handoff`` writes the GDS, LEF, a Liberty view for each corner, the netlist, the SPEF and the SDC of each mode for both levels into ``build/handoff``. The kit has one set of extraction rules, so one SPEF serves every corner. The views of the latest layout were written from top-eco-2 and part-eco-2.
 
 Open items
 ----------
 
-The misses that concern integration, from the latest runs (top-route-3 with part-route-3):
+The misses that concern integration, from the latest runs (top-eco-2 with part-eco-2):
 
-- Flat timing misses setup by 30.8 ps at SS on three endpoints inside the arbiter and hold by 6.8 ps at SS on two scan-in paths. FF meets setup and hold.
-- 1,346 of the 7,128 register pairs across the partition ports are more than 30 ps apart at SS (worst 81.2 ps), 589 at TT and 315 at FF.
-- Static IR drop is 11.0% on VDD and 16.8% on VSS at the top with the partitions at 88.5 mW each, and 2.09% and 2.21% inside the partition, against 2.5% and 0.5%. The grid that feeds the partitions will change, and with it the supply pins that the SoC's mesh meets.
-- 302 pins are over the 320 ps slew limit at SS, most of them on the outputs of the fill bus.
-- Not measured yet: the delay of the ``scan_en`` tree and the input capacitance of ``clk``.
+- Flat timing misses setup by 22.7 ps at SS on one arbiter endpoint inside the spine. Hold meets at SS (+15.5 ps) and FF (+5.3 ps), and every bus across the partition boundary meets setup.
+- 1,552 of the 7,128 register pairs across the partition ports are more than 30 ps apart at SS (worst 74.7 ps), 594 at TT and 323 at FF. One spine clock buffer reads 67.2 ps of slew at SS against 60 ps.
+- 147 pins of the top and 3 of the partition are over the 320 ps slew limit at SS.
+- The top's DRC breaks M6.S.2 and M4.W.3 with the 2 um M8 grid and the register-file straps.
+- Static IR drop meets its share at each level in sign-off (top 2.29% and 1.69%, partition 0.24% and 0.35%), but the sum across the levels is not shown, because the M5 run between the top's M8 crossings and the register files is counted at neither level (runs record "IR drop at both levels").
+- The port timing table and the scan figures above are from the earlier layout and have not been renewed. Not measured yet: the delay of the ``scan_en`` tree and the input capacitance of ``clk``.

@@ -67,3 +67,43 @@ What the first ECO left
 - The partition's LEF of ``part-eco-1`` differs from the one that ``top-route-3`` was made with in the implant layers' obstruction edge (142.457 against 142.385 um), so the top's ``macros`` check fails there. In a build from a clean checkout the partition's ECO runs before its views are written, and the top is made with the final LEF.
 
 The stage was changed after these runs: legalization no longer locks the old cells, since every wire is drawn again anyway; endpoints that hold repair leaves get a delay cell (``HB1xp67``) in front of their pin; the slew margin is 40%, and the top's setup margin 20 ps.
+
+The changed stage on the new grid
+---------------------------------
+
+The changed stage first ran on ``part-route-6`` with the old cells free and the incremental global route kept. Legalization moved 2,072 cells by up to 12 um, and their nets kept guides that missed the moved pins. The detailed route then crept down by about a tenth an iteration (26,658, 9,039, 7,604, ... 2,151 after ten iterations, against 109 after five in the first route of the same database), and we stopped it after 31 minutes. The stage now routes every net globally again after legalization (53 s at the partition, no overflow), and that route converged as a first route does (0 violations after 20 minutes). ``part-eco-2`` and ``top-eco-2`` ran so::
+
+    part-eco-2: ECO cells: 331 added, 2072 resized or moved, 0 removed
+    top-eco-2:  ECO cells: 1151 added, 1816 resized or moved, 0 removed
+    routing violations left: 0   (20 and 16 minutes)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - part-route-6, before the ECO (stage report)
+     - part-eco-2 (se_channel_7)
+     - top-route-4, before the ECO (stage report)
+     - top-eco-2 (capuchin_se_5)
+   * - Setup at SS
+     - -2.0 ps
+     - +4.0 ps
+     - -50.5 ps
+     - -22.7 ps (1 endpoint)
+   * - Hold at SS / FF
+     - +11.3 ps at FF
+     - +25.1 / +7.5 ps
+     - -29.4 / -22.8 ps
+     - +13.5 / +5.3 ps
+   * - Slew over 320 ps at SS
+     -
+     - 3 pins, worst 362.6 ps
+     -
+     - 147 pins, worst 434.9 ps
+   * - Placed cells
+     -
+     - 37,603
+     -
+     - 36,312
+
+Two causes remain. At the top, legalization still moves some of the ECO's buffers up to 69 um: those that the repair puts on nets crossing a partition land over the partition, where there are no rows, and end in the spine, so their input wires stay long. The arbiter path that misses setup (``u_arbiter.g_stream[3].read_pointer[1]_reg`` to ``ok_reg``) is launched from a spine leaf 109 ps later than the capturing one, the two registers sitting under different trunk stops. The repair brought it to +28 ps on estimates, and the reroute, which redraws the clock nets too, took 50 ps of it. Both are clock-tree and placement work rather than ECO work.

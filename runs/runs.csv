@@ -30,3 +30,6 @@ top-eco-1,after f851440 (first ECO script),capuchin_se,finish,-1.5,-1.5,-2.4,0,0
 gate-eco-1,after f851440 (first ECO script),capuchin_se,gatesim,,,,,,,,gate-level latency on top-eco-1 with part-eco-1 netlists: read 7 and pass-through 3 cycles
 part-route-6,this record,se_channel,droute,-2.0,-3.4,11.3,0,0,,,strap pair over every register-file column and supply pins in pieces under the top's M8; droute 33 min on 5 threads
 part-eco-2,this record,se_channel,finish,4.0,0.0,7.5,0,0,6291,37603,ECO on part-route-6 (full global route after legalization): 331 cells added; IR 0.24% VDD and 0.35% VSS; slew 3 pins over; sign-off se_channel_7 (SIGNOFF OPEN on slew alone)
+top-route-4,this record,capuchin_se,droute,-50.5,-90.1,-29.4,0,0,,,2.0 um M8 and M9 against part-eco-2 views; droute 20 min on 12 threads
+top-eco-2,this record,capuchin_se,finish,-22.7,-22.7,5.3,0,2050,,36312,ECO on top-route-4: 1151 cells added; IR 2.29% VDD and 1.69% VSS; slew 147 pins over; DRC M6.S.2 and M4.W.3 in sampled windows; flat setup -22.7 ps; sign-off capuchin_se_5
+gate-eco-2,this record,capuchin_se,gatesim,,,,,,,,gate-level latency on top-eco-2 with part-eco-2 netlists: read 7 and pass-through 3 cycles over 400 reads and 250 beats

@@ -10,19 +10,19 @@ capuchin_se,bench_drain_rate_slow3,0.404
 capuchin_se,bench_fill_rate,1
 capuchin_se,bench_pass_latency,3
 capuchin_se,bench_read_latency,7
-capuchin_se,cell_area_um2,5323.73
+capuchin_se,cell_area_um2,5495.67
 capuchin_se,core_area_um2,94403.8
 capuchin_se,die_area_um2,97081.8
 capuchin_se,excepted_endpoints,8
 capuchin_se,exceptions,6
-capuchin_se,hold_slack_ns,-0.009477
+capuchin_se,hold_slack_ns,0.005253
 capuchin_se,max_delays_ns,11.176
 capuchin_se,period_ns,1.176
-capuchin_se,power_mw,376.326
-capuchin_se,setup_slack_ns,-0.030763
+capuchin_se,power_mw,377.709
+capuchin_se,setup_slack_ns,-0.022658
 capuchin_se,synth_cells,24548
 capuchin_se,timed_endpoints,34814
-capuchin_se,wire_length_um,1.04137e+06
+capuchin_se,wire_length_um,1.05054e+06
 se_channel,bench_alias_fill_rate,0.998
 se_channel,bench_alias_load_rate,0.506
 se_channel,bench_cycles,4347

@@ -5,7 +5,8 @@ design = "designs/se_channel.json"
 name = "fakeregfile_32x46"
 model = ["tb/fakeregfile_32x46.v"]
 
-# Each register file counts 2 mW, as the specification assumes for IR drop.
+# Each register file adds 2 mW, as the specification assumes for IR drop, to
+# the power of its Liberty view.
 [power.macro_mw]
 fakeregfile_32x46 = 2.0
 

@@ -159,9 +159,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
-# M8 and M9 straps are at the layers' 2 um maximum width. M8 keeps its centre
-# lines (VSS 2.0 um above the core edge, VDD 3.2 um above VSS), because the partitions' supply
-# pins are cut into pieces centred on them.
+# M8 straps are at the layer's 2 um maximum width, and M9 matches them. M8
+# keeps its centre lines, because the partitions' supply pins are cut into
+# pieces centred on them.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
