@@ -49,8 +49,8 @@ SETTINGS_place := macro_libs place_density scan_chains scan_band partition_maste
 SETTINGS_cts := macro_libs regfile_master setup_margin hold_margin partition_leaf_offset
 SETTINGS_groute := macro_libs setup_margin hold_margin min_route_layer min_clock_layer max_route_layer
 SETTINGS_droute := min_route_layer min_clock_layer max_route_layer
-SETTINGS_eco := macro_libs eco_setup_margin eco_hold_margin eco_slew_margin min_route_layer min_clock_layer \
-  max_route_layer
+SETTINGS_eco := macro_libs eco_setup_margin eco_hold_margin eco_slew_margin eco_wire_cap_scale eco_leaf_balance \
+  min_route_layer min_clock_layer max_route_layer
 SETTINGS_finish := macro_libs
 SETTINGS_abstract := macro_libs
 
@@ -120,7 +120,8 @@ $$($(1)_dir)/finish.odb: $$($(1)_dir)/finish.sig
 $$($(1)_dir)/abstract.sig: $$($(1)_dir)/$$(PARTITION_VIEW).odb FORCE
 	@mkdir -p $$($(1)_dir) && $$(call settings,$(1),abstract)
 	@flow/lib/stamp.sh $$@ $$< $$($(1)_setup) flow/lib/abstract.tcl PARTITION_VIEW=$$(PARTITION_VIEW) $$($(1)_dir)/abstract.settings
-$$($(1)_dir)/$(1).lef $$(foreach corner,SS TT FF,$$($(1)_dir)/$(1)_$$(corner).lib) &: $$($(1)_dir)/abstract.sig
+$$($(1)_dir)/$(1).lef $$(foreach corner,SS TT FF,$$($(1)_dir)/$(1)_$$(corner).lib) $$($(1)_dir)/$(1)_insertion.txt &: \
+  $$($(1)_dir)/abstract.sig
 	$$(call run_stage,$(1),abstract_SS,CORNER=SS PARTITION_VIEW=$$(PARTITION_VIEW) $(OPENROAD) flow/lib/abstract.tcl)
 	$$(call run_stage,$(1),abstract_TT,CORNER=TT PARTITION_VIEW=$$(PARTITION_VIEW) $(OPENROAD) flow/lib/abstract.tcl)
 	$$(call run_stage,$(1),abstract_FF,CORNER=FF PARTITION_VIEW=$$(PARTITION_VIEW) $(OPENROAD) flow/lib/abstract.tcl)
@@ -149,7 +150,8 @@ SDC_$(TOP) ?= constraints/$(TOP).func.sdc
 
 # The top reads the partition's abstract from floorplanning on.
 PARTITION_VIEWS := $(BUILD_DIR)/$(PARTITION)/$(PARTITION).lef \
-  $(foreach corner,SS TT FF,$(BUILD_DIR)/$(PARTITION)/$(PARTITION)_$(corner).lib)
+  $(foreach corner,SS TT FF,$(BUILD_DIR)/$(PARTITION)/$(PARTITION)_$(corner).lib) \
+  $(BUILD_DIR)/$(PARTITION)/$(PARTITION)_insertion.txt
 VIEWS_$(TOP) := $(PARTITION_VIEWS)
 # and merges the partition's layout into its own
 LAYOUTS_$(TOP) := $(BUILD_DIR)/$(PARTITION)/finish.odb
@@ -257,6 +259,18 @@ checks-selftest:
 	NUM_THREADS=$(CHECK_THREADS) tests/checks/selftest.sh $(PARTITION) $(SIGNOFF_OUT)/$(PARTITION) \
 	  $(TOP) $(SIGNOFF_OUT)/$(TOP) $(BUILD_DIR)/$(PARTITION)/finish.odb $(CHECKS_DIR)/selftest
 
+# PORT TIMING
+# The worst slack of each interface of the top, as the integration notes
+# table it, from the top's sign-off reports.
+port-timing:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/port_timing.py $(SIGNOFF_OUT)/$(TOP) | tee $(CHECKS_DIR)/port_timing.rst
+
+# The table must not be printed from a broken or incomplete report.
+port-timing-selftest:
+	tests/checks/port_timing_selftest.sh $(SIGNOFF_OUT)/$(TOP)
+.PHONY: port-timing port-timing-selftest
+
 # BUS PLAN
 # Nets across the three cuts of the bus plan, from the top's route guides.
 cut-usage: $(BUILD_DIR)/$(TOP)/groute.odb
@@ -282,12 +296,49 @@ handoff: $(foreach block,$(BLOCKS),$(BUILD_DIR)/$(block)/finish.odb $(BUILD_DIR)
 	@ls -R $(HANDOFF)
 
 # Every level is judged, and the first failure does not stop the others.
-signoff: finish-$(TOP)
+# Each level's judgment writes its exit status beside its reports, so that
+# the own checks that read those reports run even after a FAIL. With -j,
+# the partition's judgment and checks run while the top is built, and the
+# RTL checks from the start. SIGNOFF_FLAGS may add --record.
+SIGNOFF_FLAGS ?=
+CHECKS_$(PARTITION) := check-floorplan-$(PARTITION) scan-sim-$(PARTITION) clock-check-$(PARTITION) \
+  cell-mix-$(PARTITION)
+CHECKS_$(TOP) := check-floorplan-$(TOP) scan-sim-$(TOP) clock-check-$(TOP) cell-mix-$(TOP) flat-timing \
+  gate-latency port-timing
+CHECKS_rtl := xreset mutant-proofs
+
+# $(1) level
+define judge_rule
+judge-$(1): finish-$(1)
+	@mkdir -p $$(SIGNOFF_OUT)
+	@rm -f $$(SIGNOFF_OUT)/$(1).status
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) --out $$(SIGNOFF_OUT)/$(1) $$(SIGNOFF_FLAGS); \
+	  echo $$$$? > $$(SIGNOFF_OUT)/$(1).status
+endef
+# $(1) name, $(2) prerequisites
+define checks_rule
+checks-$(1): $(2)
+	@mkdir -p $$(SIGNOFF_OUT)
+	@rm -f $$(SIGNOFF_OUT)/checks-$(1).status
+	$$(MAKE) -k $$(CHECKS_$(1)); echo $$$$? > $$(SIGNOFF_OUT)/checks-$(1).status
+endef
+$(foreach block,$(BLOCKS),$(eval $(call judge_rule,$(block))))
+$(eval $(call checks_rule,$(PARTITION),judge-$(PARTITION)))
+$(eval $(call checks_rule,$(TOP),judge-$(TOP) judge-$(PARTITION)))
+$(eval $(call checks_rule,rtl,))
+
+signoff:
+	@rm -f $(SIGNOFF_OUT)/*.status
+	-$(MAKE) -k checks-$(PARTITION) checks-$(TOP) checks-rtl
 	@status=0; \
-	for level in $(BLOCKS); do signoff run signoff/$$level.toml || status=1; done; \
-	$(MAKE) -k check-floorplan-$(PARTITION) check-floorplan-$(TOP) scan-sim clock-check flat-timing cell-mix xreset \
-	  gate-latency mutant-proofs || status=1; \
+	for name in $(BLOCKS) checks-$(PARTITION) checks-$(TOP) checks-rtl; do \
+	  if [ ! -s $(SIGNOFF_OUT)/$$name.status ]; then echo "signoff: $$name did not run"; status=1; \
+	  elif [ "$$(cat $(SIGNOFF_OUT)/$$name.status)" != 0 ]; then \
+	    echo "signoff: $$name exit $$(cat $(SIGNOFF_OUT)/$$name.status)"; status=1; \
+	  else echo "signoff: $$name exit 0"; fi; \
+	done; \
 	exit $$status
+.PHONY: signoff $(addprefix judge-,$(BLOCKS)) $(addprefix checks-,$(BLOCKS) rtl)
 
 # Bench, coverage and mutants on the RTL; what is still missed stands in signoff/pending.
 SIGNOFF_JOBS ?= 12

@@ -11,15 +11,10 @@ set dbu [$dbblock getDbUnitsPerMicron]
 set clock_net [[$dbblock findBTerm clk] getNet]
 
 # PARTITION INSERTION
-# The middle of the view's clock-tree path stands for the mean arrival at
-# the partition's registers.
-set view [open [lindex [dict get $macro_libs SS] 0]]
-set text [read $view]
-close $view
-regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> partition_min
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> partition_max
-set partition_insertion [expr {($partition_min + $partition_max) / 2.0}]
-puts "partition insertion from its view: $partition_min to $partition_max ps"
+# The mean late arrival at the partition's register clock pins, counted from
+# its clock pin, which its abstract measures on extracted wires.
+set partition_insertion [partition_register_arrival $partition_build/${partition_master}_insertion.txt]
+puts "partition register arrival from its abstract: $partition_insertion ps"
 
 # PARTITION PINS OFF THE NET
 set partition_pins {}

@@ -168,16 +168,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # An M6 landing may be at most 0.64 um high, so V5 and V6 are single cuts,
 # each with its own M6 pad. V5 needs 11 nm of M6 on every side, which makes a
-# pad 54 nm high, and the 0.086 um pitch keeps the pads 32 nm apart. The kit's
+# pad 54 nm square. The partitions' 0.216 um register-file straps take two
+# columns of cuts, and pads side by side must stand 40 nm apart (M6.S.2), so
+# the cuts repeat every 0.096 um, which leaves 42 nm between pads. The kit's
 # VIA78 array takes V7 because its M7 pad reaches 11 nm past the end cuts,
 # where the generated M8_M7 via leaves them flush.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -split_cuts {M6 0.086} \
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -split_cuts {M6 0.096} \
   -dont_use_vias M8_M7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078} -split_cuts {M6 0.086} \
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078} -split_cuts {M6 0.096} \
   -dont_use_vias M8_M7
 
 pdngen

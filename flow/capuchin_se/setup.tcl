@@ -48,14 +48,21 @@ set hold_margin 15
 set eco_setup_margin 20
 set eco_hold_margin 8
 set eco_slew_margin 40
+set eco_wire_cap_scale 2.0
+# The ECO pads the spine's clock leaves again on extracted wires, towards
+# the partitions' register arrival (eco.tcl, CLOCK LEAF BALANCE).
+set eco_leaf_balance 1
 
 # CLOCK
-# The partition view's clock-tree path ends at the partition's gate
-# clones, a gate short of its registers, and the routed spine trees come
-# in earlier than their estimate at placement. Flat, the partitions'
-# registers sat 105 ps behind the spine's (top-route-2, own clock check),
-# so the spine target adds that.
-set partition_leaf_offset 105.0
+# The spine's registers are balanced to the partitions' registers: the
+# estimated arrival at the partitions' clock pins plus the register arrival
+# that the partition's abstract measured. Routed, the spine trees and the
+# partition pins both came in about 60 ps earlier than estimated
+# (top-eco-2: spine registers 64 ps, pins 58 ps, own clock check against
+# the tree stage's log). The ECO pads early leaves up to the partitions'
+# routed arrival but cannot speed up a late one, so the tree aims 25 ps
+# early.
+set partition_leaf_offset -25.0
 
 # SCAN
 set scan_chains 32

@@ -293,8 +293,10 @@ proc add_pads {iterm count master} {
 }
 set pad_count 0
 
-proc leaf_arrivals {leaves} {
-  estimate_parasitics -placement
+proc leaf_arrivals {leaves {estimate 1}} {
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   set result {}
   dict for {leaf entry} $leaves {
     lassign $entry input sinks
@@ -311,12 +313,13 @@ proc leaf_arrivals {leaves} {
 # raise every other one. The first round counts a pad at 30 ps, later
 # rounds at the figure measured in the round before but at least 24 ps,
 # since a second pad adds more than the first, and counts round down, so
-# that no leaf passes the target.
-proc balance_leaves {leaves master {target ""}} {
+# that no leaf passes the target. With estimate 0 the parasitics in
+# memory stand, such as extracted ones.
+proc balance_leaves {leaves master {target ""} {estimate 1}} {
   set pad_delay 30.0
   set padded 0
   for {set round 0} {$round < 3} {incr round} {
-    set arrivals [leaf_arrivals $leaves]
+    set arrivals [leaf_arrivals $leaves $estimate]
     if {$round == 0} {
       if {$target eq ""} {
         set sorted [lsort -real [dict values $arrivals]]
@@ -351,4 +354,41 @@ proc balance_leaves {leaves master {target ""}} {
     }
   }
   puts "Pad buffers: $::pad_count"
+}
+
+# LEAF DRIVERS OF A BUILT TREE
+# Gate clones and free-running leaf buffers, each with its clock input and
+# the inputs that it drives, in the form that balance_leaves reads.
+proc built_leaf_drivers {gate_prefix free_prefix} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match $gate_prefix* $master]} {
+      set input [$inst findITerm CLK]
+      set output [$inst findITerm GCLK]
+    } elseif {[string match $free_prefix* [$inst getName]]} {
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+    } else {
+      continue
+    }
+    if {[$output getNet] eq "NULL"} continue
+    set sinks [loads_of [$output getNet]]
+    if {[llength $sinks] > 0} {
+      dict set leaves $inst [list $input $sinks]
+    }
+  }
+  return $leaves
+}
+
+# The mean late arrival at a partition's register clock pins, from its
+# clock pin, as its abstract wrote it.
+proc partition_register_arrival {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {register_clock_arrival_SS mean ([0-9.]+)} $text -> mean]} {
+    error "no register clock arrival in $file"
+  }
+  return $mean
 }

@@ -5,6 +5,7 @@ read_views
 read_libraries {SS FF}
 read_db $build/droute.odb
 set dbblock [ord::get_db_block]
+set dbu [$dbblock getDbUnitsPerMicron]
 set_wire_parasitics
 
 # PARASITICS
@@ -33,6 +34,41 @@ proc report_fast_hold {path} {
 }
 report_fast_hold $timing_report
 
+# CLOCK LEAF BALANCE
+# The tree was balanced on estimated wires. At the top the routed spine
+# trees came in earlier than estimated, and unevenly: the spine's registers
+# spread from 594 to 674 ps at SS, against 675 to 706 at the tree stage,
+# and sat up to 75 ps from the partitions' registers across a port
+# (top-eco-2, own clock check). Here the leaves are padded again on the
+# extracted wires, towards the partitions' register arrival: the mean
+# arrival at their clock pins plus the register arrival that the
+# partition's abstract wrote. Pads count round down, so the target has half
+# a pad added, which centres the leaves on it. A leaf later than that
+# keeps its time.
+if {$eco_leaf_balance} {
+  source flow/lib/clock_tree.tcl
+  map_clock_pins
+  set partition_register [partition_register_arrival $partition_build/${partition_master}_insertion.txt]
+  set pin_arrivals {}
+  foreach inst [$dbblock getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      lappend pin_arrivals [arrival [$inst findITerm clk]]
+    }
+  }
+  if {[llength $pin_arrivals] == 0} {
+    error "no partition clock pins"
+  }
+  set target [expr {[mean $pin_arrivals] + $partition_register + 12.0}]
+  puts [format "ECO leaf balance: partition clock pins %s ps, register arrival %.1f ps, target %.1f ps" \
+    [join [lmap time $pin_arrivals {format %.1f $time}] ", "] $partition_register $target]
+  set leaves [built_leaf_drivers ICG clock_free_leaf_]
+  puts "ECO leaf balance: [dict size $leaves] leaf drivers"
+  est::set_parasitics_src placement
+  balance_leaves $leaves BUFx2_ASAP7_75t_R $target 0
+  report_stage_timing $timing_report
+  report_fast_hold $timing_report
+}
+
 # REPAIR
 # Nets that the repair changes are estimated from placement, and every
 # other net keeps its extracted parasitics.
@@ -40,7 +76,14 @@ set cells_before {}
 foreach inst [$dbblock getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# The ECO's routed nets came out with up to 2.25 times the slew that the
+# repair had estimated (top-eco-2: 147 pins over the limit, on repeater
+# chains of the pass-through bus), and among the top's nets of over 15 fF
+# the extracted coupling was 1.6 times the ground capacitance (capuchin_se_5
+# SPEF). New and changed nets are therefore estimated with their wire
+# capacitance scaled by eco_wire_cap_scale; extracted nets keep their own.
 est::set_parasitics_src placement
+scale_signal_wire_cap $eco_wire_cap_scale
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
@@ -64,6 +107,8 @@ dict for {name pin} $failing {
   incr mended
 }
 puts "endpoints mended with a delay cell: $mended"
+# The kit's own estimate again, for the global routes below.
+set_wire_parasitics
 
 # LEGALIZATION
 # Every wire is drawn again below, so neighbours may move too. With the old
@@ -111,5 +156,37 @@ estimate_parasitics -global_routing
 puts "after repair, at global route:"
 report_stage_timing $timing_report
 report_fast_hold $timing_report
+
+# SECOND ROUND ON GLOBAL ROUTES
+# Legalization moves some new buffers far from where the repair put them
+# (at the top, off a partition's area by up to 69 um), and nets that it moves
+# keep the estimate from before the move. Here every net reads its global
+# route, so a slew that the move broke shows, and repair_design mends it.
+# The cells it adds are legalized and their nets routed incrementally. A
+# round that adds nothing ends the loop, and a third one is the last.
+proc slew_misses {} {
+  unset_case_analysis [get_ports scan_en]
+  set misses [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return $misses
+}
+for {set round 2} {$round <= 3} {incr round} {
+  set misses [slew_misses]
+  puts "ECO round $round: $misses slew misses at global route"
+  if {$misses == 0} break
+  set cells [llength [$dbblock getInsts]]
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $eco_slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$round.rpt
+  estimate_parasitics -global_routing
+  puts "ECO round $round: [expr {[llength [$dbblock getInsts]] - $cells}] cells added, at global route:"
+  report_stage_timing $timing_report
+  report_fast_hold $timing_report
+}
+puts "ECO: [slew_misses] slew misses at global route after the last round"
 
 save_stage eco_groute

@@ -42,6 +42,7 @@ save_stage finish
 # TIMING AT SS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/finish_SS.spef
+read_spef $build/finish_SS.spef
 set timing_report $build/reports/finish_timing.rpt
 report_wns > $timing_report
 report_tns >> $timing_report

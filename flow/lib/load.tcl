@@ -46,6 +46,30 @@ proc set_wire_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Estimated signal wires with their capacitance scaled, for nets that an
+# ECO changes among extracted ones: long nets in parallel runs carry
+# coupling that an estimate leaves out. The kit's figures are read from its
+# setRC.tcl and given again, scaled.
+proc scale_signal_wire_cap {scale} {
+  global platform_dir
+  set channel [open $platform_dir/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set found 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> r c]} {
+      set_wire_rc -signal -resistance $r -capacitance [expr {$c * $scale}]
+      incr found
+    } elseif {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+      incr found
+    }
+  }
+  if {$found < 2} {
+    error "setRC.tcl: $found wire figures read"
+  }
+}
+
 # An object query in the SDC that matches nothing stops the flow. Queries
 # with -quiet are left alone. Commands named in skip are read as no-ops.
 proc read_constraints {file {skip {}}} {
@@ -90,7 +114,18 @@ proc open_stage {stage corner_list {parasitics placement}} {
   set_wire_parasitics
   switch $parasitics {
     placement {estimate_parasitics -placement}
-    extracted {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
+    extracted {
+      # Timing reads extracted parasitics only from a SPEF.
+      extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+      write_spef $build/${stage}_extracted.spef
+      if {[llength $corner_list] > 1} {
+        foreach corner $corner_list {
+          read_spef -corner $corner $build/${stage}_extracted.spef
+        }
+      } else {
+        read_spef $build/${stage}_extracted.spef
+      }
+    }
   }
   if {$stage ni {floorplan place}} {
     set ::clock_tree_built 1

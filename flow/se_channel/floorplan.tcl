@@ -215,6 +215,64 @@ add_pdn_connect -grid regfile -layers {M4 M5}
 
 pdngen
 
+# M4 bars under the register-file straps
+# Each bar via leaves an M4 pad as wide as its strap (0.216 um) and as high
+# as the macro's supply stripe (0.096 um). The deck forbids an M4 shape
+# narrower than 0.481 um whose vertical width is an even multiple of the
+# 24 nm minimum (M4.W.3). A bar across the whole strap pair (0.504 um) on each
+# stripe, inside the stripe and on its net, makes the pad wide enough. The
+# bar passes under the other net's strap with no cut.
+set strap_dbu [expr {round($regfile_strap * $dbu)}]
+set m4 [[ord::get_db_tech] findLayer M4]
+set straps {}
+foreach name {VDD VSS} {
+  foreach swire [[$dbblock findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box xMax] - [$box xMin] == $strap_dbu} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set bars 0
+foreach inst [$dbblock getInsts] {
+  if {[[$inst getMaster] getName] ne $regfile_master} continue
+  set bbox [$inst getBBox]
+  set pair {}
+  foreach strap $straps {
+    lassign $strap x_min x_max
+    if {$x_min >= [$bbox xMin] && $x_max <= [$bbox xMax]} {
+      lappend pair $x_min $x_max
+    }
+  }
+  set pair [lsort -integer -unique $pair]
+  if {[llength $pair] != 4} {
+    error "[$inst getName]: [expr {[llength $pair] / 2}] register-file straps over it, expected a pair"
+  }
+  set bar_min [lindex $pair 0]
+  set bar_max [lindex $pair end]
+  set inst_bars 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+    set swire [lindex [$net getSWires] 0]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      if {[$layer getName] ne "M4"} continue
+      if {[$box xMin] > $bar_min || [$box xMax] < $bar_max} {
+        error "[$inst getName] [[$iterm getMTerm] getName]: stripe does not span the strap pair"
+      }
+      odb::dbSBox_create $swire $m4 $bar_min [$box yMin] $bar_max [$box yMax] STRIPE
+      incr inst_bars
+    }
+  }
+  if {$inst_bars == 0} {
+    error "M4 bars: none on [$inst getName]"
+  }
+  incr bars $inst_bars
+}
+puts "M4 bars under register-file strap pairs: $bars"
+
 # Supply pins in pieces
 # IR analysis at the top draws a hardened block's current at the middle of
 # each of its pin shapes. A strap that is one 140 um pin therefore takes its

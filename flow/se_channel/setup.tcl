@@ -46,6 +46,9 @@ set hold_margin 16
 set eco_setup_margin 10
 set eco_hold_margin 8
 set eco_slew_margin 40
+set eco_wire_cap_scale 2.0
+# The partition's own tree is not padded again in the ECO.
+set eco_leaf_balance 0
 
 # SCAN
 set scan_chains 8
