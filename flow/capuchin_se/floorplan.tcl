@@ -183,3 +183,46 @@ add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078} -split_
   -dont_use_vias M8_M7
 
 pdngen
+
+# PIN PIECES UNDER THE MESH
+# Each partition's supply pin pieces are centred on the crossings of the
+# M8 straps of their net, at a phase that the partition assumes. A row that
+# is not a whole number of mesh pitches from that phase would leave pieces
+# in the gaps, so the floorplan stops.
+set m8_centres {}
+foreach name {VDD VSS} {
+  foreach swire [[$dbblock findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+        dict lappend m8_centres $name [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+set pieces 0
+set off_phase 0
+foreach inst [$dbblock getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set nearest inf
+      foreach strap [dict get $m8_centres [$net getName]] {
+        set nearest [expr {min($nearest, abs($strap - $centre))}]
+      }
+      incr pieces
+      if {$nearest > 0.1 * $dbu} {
+        incr off_phase
+        puts [format "%s %s piece at y %.3f: %.3f um from the nearest M8 strap of its net" [$inst getName] \
+          [$net getName] [expr {double($centre) / $dbu}] [expr {double($nearest) / $dbu}]]
+      }
+    }
+  }
+}
+if {$pieces == 0 || $off_phase > 0} {
+  error "partition supply pin pieces: $off_phase of $pieces off the M8 mesh"
+}
+puts "partition supply pin pieces: $pieces, each under an M8 strap of its net"
