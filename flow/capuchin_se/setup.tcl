@@ -56,12 +56,12 @@ set eco_leaf_balance 1
 # CLOCK
 # The spine's registers are balanced to the partitions' registers: the
 # estimated arrival at the partitions' clock pins plus the register arrival
-# that the partition's abstract measured. Routed, the spine trees and the
-# partition pins both came in about 60 ps earlier than estimated
-# (top-eco-2: spine registers 64 ps, pins 58 ps, own clock check against
-# the tree stage's log). The ECO pads early leaves up to the partitions'
-# routed arrival but cannot speed up a late one, so the tree aims 25 ps
-# early.
+# that the partition's abstract measured. Routed, the spine's early leaves
+# came in up to 50 ps earlier than estimated and its late ones about as
+# estimated, and the partition pins 12 to 35 ps earlier (late arrivals at
+# SS, top-eco-2 against its tree stage). The ECO pads early leaves up to
+# the partitions' routed port-register arrival but cannot speed up a late
+# one, so the tree aims 25 ps early.
 set partition_leaf_offset -25.0
 
 # SCAN

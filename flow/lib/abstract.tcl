@@ -33,26 +33,73 @@ if {$stage ni {floorplan place}} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# PORT REGISTERS
+# For every signal port, the registers within eight cells of logic: those
+# that an input reaches and those that drive an output. Clock and scan
+# ports are left out.
+source flow/lib/clock_tree.tcl
+set dbblock [ord::get_db_block]
+set port_cones {}
+foreach bterm [$dbblock getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] eq "clk" || [string match scan_* [$bterm getName]]} continue
+  set cone {}
+  foreach iterm [cone_ends $net [expr {[$bterm getIoType] eq "INPUT"}] 8] {
+    if {[is_register [$iterm getInst]]} {
+      dict set cone [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+  if {[dict size $cone] > 0} {
+    dict set port_cones [$bterm getName] [dict values $cone]
+  }
+}
+
 # VIEWS
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
 
-  # Register clock arrival at the clock pin's zero, which the top's ECO
-  # balances its own registers to.
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    set time [get_property $pin arrival_max_rise]
-    if {[string is double -strict $time]} {
-      lappend arrivals $time
+  # REGISTER CLOCK ARRIVAL
+  # Late arrival at SS from the clock pin, over every register and over the
+  # port registers alone: those that capture an input or launch an output.
+  # The top's tree and ECO balance its registers to these figures, so they
+  # are written only from a routed view with a built tree.
+  if {$stage in {droute eco finish}} {
+    proc clock_arrival {pin} {
+      set time [get_property $pin arrival_max_rise]
+      if {![string is double -strict $time] || abs($time) > 1e6} {
+        error "no clock arrival at [get_full_name $pin]"
+      }
+      return $time
     }
-  }
-  if {[llength $arrivals] == 0} {
-    error "no register clock arrivals"
+    set all_times [lmap pin [all_registers -clock_pins] {clock_arrival $pin}]
+    set arrival {}
+    dict for {port cone} $port_cones {
+      foreach inst $cone {
+        if {![dict exists $arrival [$inst getName]]} {
+          dict set arrival [$inst getName] [clock_arrival [lindex [get_pins "[$inst getName]/CLK"] 0]]
+        }
+      }
+    }
+    proc summary {label times} {
+      if {[llength $times] == 0} {
+        error "$label: no registers"
+      }
+      return [format "%s mean %.1f min %.1f max %.1f pins %d" $label [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+    }
+    set port_lines {}
+    dict for {port cone} $port_cones {
+      set times [lmap inst $cone {dict get $arrival [$inst getName]}]
+      lappend port_lines [format "port %s mean %.1f registers %d" $port [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+    }
+    set lines [list [summary register_clock_arrival_SS $all_times] \
+      [summary port_register_clock_arrival_SS [dict values $arrival]] {*}$port_lines]
+  } else {
+    set lines [list "no register clock arrival: the view is taken from $stage, before routing"]
   }
   set out [open $build/${design}_insertion.txt w]
-  puts $out [format "register_clock_arrival_SS mean %.1f min %.1f max %.1f pins %d" \
-    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] \
-    [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  puts $out [join $lines "\n"]
   close $out
 }

@@ -35,36 +35,78 @@ proc report_fast_hold {path} {
 report_fast_hold $timing_report
 
 # CLOCK LEAF BALANCE
-# The tree was balanced on estimated wires. At the top the routed spine
-# trees came in earlier than estimated, and unevenly: the spine's registers
-# spread from 594 to 674 ps at SS, against 675 to 706 at the tree stage,
-# and sat up to 75 ps from the partitions' registers across a port
-# (top-eco-2, own clock check). Here the leaves are padded again on the
-# extracted wires, towards the partitions' register arrival: the mean
-# arrival at their clock pins plus the register arrival that the
-# partition's abstract wrote. Pads count round down, so the target has half
-# a pad added, which centres the leaves on it. A leaf later than that
-# keeps its time.
+# The tree was balanced on estimated wires. Routed, the top's spine
+# registers spread from 624 to 708 ps (late arrival at SS), against 676 to
+# 707 ps at the tree stage, and sat up to 75 ps from the partitions' port
+# registers (top-eco-2, own clock check). Here the leaves are padded again on
+# the extracted wires, towards the partitions' routed port-register arrival:
+# the mean arrival at their clock pins plus the arrival at the registers
+# behind their ports that the partition's abstract wrote. Pads count round
+# down, so the target has half a pad added, which centres the leaves on it.
+# A leaf later than that keeps its time.
 if {$eco_leaf_balance} {
   source flow/lib/clock_tree.tcl
   map_clock_pins
-  set partition_register [partition_register_arrival $partition_build/${partition_master}_insertion.txt]
-  set pin_arrivals {}
+  set partition_file $partition_build/${partition_master}_insertion.txt
+  set partition_register [partition_register_arrival $partition_file port_register]
+  set port_arrival [partition_port_arrivals $partition_file]
+  set pin_arrival {}
   foreach inst [$dbblock getInsts] {
     if {[[$inst getMaster] getName] eq $partition_master} {
-      lappend pin_arrivals [arrival [$inst findITerm clk]]
+      dict set pin_arrival [$inst getName] [arrival [$inst findITerm clk]]
     }
   }
-  if {[llength $pin_arrivals] == 0} {
+  if {[dict size $pin_arrival] == 0} {
     error "no partition clock pins"
   }
-  set target [expr {[mean $pin_arrivals] + $partition_register + 12.0}]
-  puts [format "ECO leaf balance: partition clock pins %s ps, register arrival %.1f ps, target %.1f ps" \
-    [join [lmap time $pin_arrivals {format %.1f $time}] ", "] $partition_register $target]
+  set target [expr {[mean [dict values $pin_arrival]] + $partition_register + 12.0}]
+  puts [format "ECO leaf balance: partition clock pins %s ps, port-register arrival %.1f ps, target %.1f ps" \
+    [join [lmap time [dict values $pin_arrival] {format %.1f $time}] ", "] $partition_register $target]
   set leaves [built_leaf_drivers ICG clock_free_leaf_]
-  puts "ECO leaf balance: [dict size $leaves] leaf drivers"
+
+  # A leaf whose registers meet partition ports aims at the middle of the
+  # partition registers behind those ports, each at its partition's pin
+  # arrival plus its port's register arrival. Others aim at the target.
+  set targets {}
+  dict for {leaf entry} $leaves {
+    lassign $entry input sinks
+    set times {}
+    foreach sink $sinks {
+      set register [$sink getInst]
+      if {![is_register $register]} continue
+      set early inf
+      set late -inf
+      foreach iterm [$register getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[[$iterm getMTerm] getName] in {SI SE}} continue
+        foreach end [cone_ends $net [$iterm isOutputSignal] 8 200] {
+          set block [$end getInst]
+          set port [[$end getMTerm] getName]
+          if {![[$block getMaster] isBlock] || ![dict exists $port_arrival $port]} continue
+          set time [expr {[dict get $pin_arrival [$block getName]] + [dict get $port_arrival $port]}]
+          set early [expr {min($early, $time)}]
+          set late [expr {max($late, $time)}]
+        }
+      }
+      if {$late >= $early} {
+        lappend times [expr {($early + $late) / 2.0}]
+      }
+    }
+    if {[llength $times] > 0} {
+      dict set targets $input [expr {[mean $times] + 12.0}]
+    }
+  }
+  set boundary [dict values $targets]
+  puts [format "ECO leaf balance: %d leaf drivers, %d at partition ports with targets %.1f to %.1f ps" \
+    [dict size $leaves] [llength $boundary] [tcl::mathfunc::min {*}$boundary] [tcl::mathfunc::max {*}$boundary]]
   est::set_parasitics_src placement
-  balance_leaves $leaves BUFx2_ASAP7_75t_R $target 0
+  balance_leaves $leaves BUFx2_ASAP7_75t_R $target 0 $targets
+
+  # The SDC counts port delays from a register near the mean arrival, which
+  # the pads have moved.
+  read_constraints $sdc_file
+  set_propagated_clock [all_clocks]
   report_stage_timing $timing_report
   report_fast_hold $timing_report
 }
@@ -78,16 +120,20 @@ foreach inst [$dbblock getInsts] {
 }
 # The ECO's routed nets came out with up to 2.25 times the slew that the
 # repair had estimated (top-eco-2: 147 pins over the limit, on repeater
-# chains of the pass-through bus), and among the top's nets of over 15 fF
-# the extracted coupling was 1.6 times the ground capacitance (capuchin_se_5
-# SPEF). New and changed nets are therefore estimated with their wire
-# capacitance scaled by eco_wire_cap_scale; extracted nets keep their own.
+# chains of the pass-through bus, where one net carried 28 fF of coupling
+# beside 6 fF to ground). The kit's estimate matches the extracted average
+# (0.173 fF/um over the top's SPEF), so only the nets that slew repair
+# builds and the setup repair sees are estimated with their wire capacitance
+# scaled by eco_wire_cap_scale. Hold repair reads the kit's own estimate,
+# since extra wire delay would hide a hold miss. Extracted nets keep their
+# own figures throughout.
 est::set_parasitics_src placement
 scale_signal_wire_cap $eco_wire_cap_scale
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin
+set_wire_parasitics
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 
 # LEFTOVER HOLD
@@ -107,8 +153,6 @@ dict for {name pin} $failing {
   incr mended
 }
 puts "endpoints mended with a delay cell: $mended"
-# The kit's own estimate again, for the global routes below.
-set_wire_parasitics
 
 # LEGALIZATION
 # Every wire is drawn again below, so neighbours may move too. With the old
@@ -170,15 +214,22 @@ proc slew_misses {} {
   set_case_analysis 0 [get_ports scan_en]
   return $misses
 }
+proc worst_slacks {} {
+  return [list [sta::worst_slack -max] [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
+}
 for {set round 2} {$round <= 3} {incr round} {
   set misses [slew_misses]
-  puts "ECO round $round: $misses slew misses at global route"
-  if {$misses == 0} break
+  lassign [worst_slacks] setup hold_slow hold_fast
+  puts [format "ECO round %d: %d slew misses, setup %.1f ps, hold %.1f ps at SS and %.1f ps at FF, at global route" \
+    $round $misses $setup $hold_slow $hold_fast]
+  if {$misses == 0 && $setup >= 0 && min($hold_slow, $hold_fast) >= 0} break
   set cells [llength [$dbblock getInsts]]
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $eco_slew_margin
   set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$round.rpt
@@ -187,6 +238,8 @@ for {set round 2} {$round <= 3} {incr round} {
   report_stage_timing $timing_report
   report_fast_hold $timing_report
 }
-puts "ECO: [slew_misses] slew misses at global route after the last round"
+lassign [worst_slacks] setup hold_slow hold_fast
+puts [format "ECO: %d slew misses, setup %.1f ps, hold %.1f ps at SS and %.1f ps at FF, at global route after the last round" \
+  [slew_misses] $setup $hold_slow $hold_fast]
 
 save_stage eco_groute
