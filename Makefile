@@ -105,7 +105,8 @@ $$($(1)_dir)/droute.odb: $$($(1)_dir)/droute.sig
 # again. The top's repair reads the partition's views.
 $$($(1)_dir)/eco.sig: $$($(1)_dir)/droute.odb $$(VIEWS_$(1)) FORCE
 	@mkdir -p $$($(1)_dir) && $$(call settings,$(1),eco)
-	@flow/lib/stamp.sh $$@ $$< $$(VIEWS_$(1)) $$($(1)_setup) flow/lib/eco.tcl flow/lib/droute.tcl $$($(1)_dir)/eco.settings
+	@flow/lib/stamp.sh $$@ $$< $$(VIEWS_$(1)) $$($(1)_setup) flow/lib/eco.tcl flow/lib/droute.tcl flow/lib/clock_tree.tcl \
+	  flow/lib/clock_ports.tcl $$($(1)_dir)/eco.settings
 $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.sig
 	$$(call run_stage,$(1),eco,$(OPENROAD) flow/lib/eco.tcl)
 	$$(call run_stage,$(1),eco_route,ROUTE_INPUT=eco_groute ROUTE_OUTPUT=eco $(OPENROAD) flow/lib/droute.tcl)
@@ -119,7 +120,8 @@ $$($(1)_dir)/finish.odb: $$($(1)_dir)/finish.sig
 
 $$($(1)_dir)/abstract.sig: $$($(1)_dir)/$$(PARTITION_VIEW).odb FORCE
 	@mkdir -p $$($(1)_dir) && $$(call settings,$(1),abstract)
-	@flow/lib/stamp.sh $$@ $$< $$($(1)_setup) flow/lib/abstract.tcl PARTITION_VIEW=$$(PARTITION_VIEW) $$($(1)_dir)/abstract.settings
+	@flow/lib/stamp.sh $$@ $$< $$($(1)_setup) flow/lib/abstract.tcl flow/lib/clock_tree.tcl flow/lib/clock_ports.tcl \
+	  PARTITION_VIEW=$$(PARTITION_VIEW) $$($(1)_dir)/abstract.settings
 $$($(1)_dir)/$(1).lef $$(foreach corner,SS TT FF,$$($(1)_dir)/$(1)_$$(corner).lib) $$($(1)_dir)/$(1)_insertion.txt &: \
   $$($(1)_dir)/abstract.sig
 	$$(call run_stage,$(1),abstract_SS,CORNER=SS PARTITION_VIEW=$$(PARTITION_VIEW) $(OPENROAD) flow/lib/abstract.tcl)

@@ -38,6 +38,7 @@ set_clock_latency -source 0 [all_clocks]
 # that an input reaches and those that drive an output. Clock and scan
 # ports are left out.
 source flow/lib/clock_tree.tcl
+source flow/lib/clock_ports.tcl
 set dbblock [ord::get_db_block]
 set port_cones {}
 foreach bterm [$dbblock getBTerms] {

@@ -314,9 +314,8 @@ proc leaf_arrivals {leaves {estimate 1}} {
 # rounds at the figure measured in the round before but at least 24 ps,
 # since a second pad adds more than the first, and counts round down, so
 # that no leaf passes the target. With estimate 0 the parasitics in
-# memory stand, such as extracted ones. targets may give a leaf input a
-# target of its own.
-proc balance_leaves {leaves master {target ""} {estimate 1} {targets {}}} {
+# memory stand, such as extracted ones.
+proc balance_leaves {leaves master {target ""} {estimate 1}} {
   set pad_delay 30.0
   set padded 0
   for {set round 0} {$round < 3} {incr round} {
@@ -339,8 +338,7 @@ proc balance_leaves {leaves master {target ""} {estimate 1} {targets {}}} {
     set padded 0
     set pads_added {}
     dict for {iterm time} $arrivals {
-      set leaf_target [expr {[dict exists $targets $iterm] ? [dict get $targets $iterm] : $target}]
-      set count [expr {int(($leaf_target - $time) / $pad_delay)}]
+      set count [expr {int(($target - $time) / $pad_delay)}]
       if {$count > 0} {
         add_pads $iterm $count $master
         dict set pads_added $iterm $count
@@ -384,66 +382,13 @@ proc built_leaf_drivers {gate_prefix free_prefix} {
 }
 
 # The mean late arrival at a partition's register clock pins, from its
-# clock pin, as its abstract wrote it: over every register, or over the
-# port registers alone.
-proc partition_register_arrival {file {kind register}} {
+# clock pin, as its abstract wrote it.
+proc partition_register_arrival {file} {
   set channel [open $file]
   set text [read $channel]
   close $channel
-  if {![regexp -line "^${kind}_clock_arrival_SS mean (\\S+) " $text -> mean] || ![string is double -strict $mean]} {
-    error "no $kind clock arrival in $file"
+  if {![regexp {register_clock_arrival_SS mean ([0-9.]+)} $text -> mean]} {
+    error "no register clock arrival in $file"
   }
   return $mean
-}
-
-# LOGIC CONES
-# The pins where the logic from net ends within levels cells: register and
-# hardened-block pins, forward to the loads or backward to the drivers.
-# Clock gates and the supply and clock nets stop the walk, and so does a
-# cone of more than limit nets, which is control logic rather than a bus.
-proc cone_ends {start forward levels {limit 500}} {
-  set ends {}
-  set frontier [list $start]
-  set seen [dict create [$start getName] 1]
-  for {set level 0} {$level < $levels && [llength $frontier] > 0 && [dict size $seen] <= $limit} {incr level} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_register $inst] || [[$inst getMaster] isBlock]} {
-          lappend ends $iterm
-          continue
-        }
-        if {[is_gate $inst]} continue
-        foreach other [$inst getITerms] {
-          set other_net [$other getNet]
-          if {$other_net eq "NULL" || [dict exists $seen [$other_net getName]]} continue
-          if {[$other_net getSigType] in {POWER GROUND CLOCK}} continue
-          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
-            dict set seen [$other_net getName] 1
-            lappend next $other_net
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $ends
-}
-
-# Mean late arrival at the registers behind each port of a partition, from
-# its clock pin, as its abstract wrote it.
-proc partition_port_arrivals {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set ports {}
-  foreach {-> port mean} [regexp -all -inline -line {^port (\S+) mean (\S+) } $text] {
-    dict set ports $port $mean
-  }
-  if {[dict size $ports] == 0} {
-    error "no port arrivals in $file"
-  }
-  return $ports
 }

@@ -46,9 +46,10 @@ report_fast_hold $timing_report
 # A leaf later than that keeps its time.
 if {$eco_leaf_balance} {
   source flow/lib/clock_tree.tcl
+  source flow/lib/clock_ports.tcl
   map_clock_pins
   set partition_file $partition_build/${partition_master}_insertion.txt
-  set partition_register [partition_register_arrival $partition_file port_register]
+  set partition_register [partition_port_register_arrival $partition_file]
   set port_arrival [partition_port_arrivals $partition_file]
   set pin_arrival {}
   foreach inst [$dbblock getInsts] {
@@ -101,7 +102,7 @@ if {$eco_leaf_balance} {
   puts [format "ECO leaf balance: %d leaf drivers, %d at partition ports with targets %.1f to %.1f ps" \
     [dict size $leaves] [llength $boundary] [tcl::mathfunc::min {*}$boundary] [tcl::mathfunc::max {*}$boundary]]
   est::set_parasitics_src placement
-  balance_leaves $leaves BUFx2_ASAP7_75t_R $target 0 $targets
+  balance_leaf_groups $leaves BUFx2_ASAP7_75t_R $targets $target
 
   # The SDC counts port delays from a register near the mean arrival, which
   # the pads have moved.
