@@ -258,3 +258,69 @@ The grid of both levels changed after the closing pass (runs record "IR drop at 
      - minor
      - Intro, clock, power and open items renewed from ``capuchin_se_5`` and ``se_channel_7``; the port timing table is still from ``capuchin_se_1`` and says so.
      - None needed
+
+
+Review of the clock balance after routing
+-----------------------------------------
+
+The tree stage's target, the views' wires and the ECO's leaf balance changed after ``top-eco-2`` (specification, Clocking). A reviewer who had no part in the change checked the scripts, the specification and the run records against the requirements, by reading and hand calculation from the logs of ``top-eco-2``, its sign-off and own checks, and from trial runs of the new tree stage and ECO on that layout. No flow or sign-off run was made for the review. The release run (runs record "Release 1.0") covers every entry below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - One target for every spine leaf, the partitions' mean register arrival, leaves the return-data pairs apart by up to 49 ps, since each partition's ``ret_data_q`` registers sit 24 ps after its mean and the two partition rows differ by 17 ps at their clock pins.
+     - serious
+     - The partition's abstract writes the mean register arrival behind every port (1,160 ports). The ECO gives each spine leaf whose registers reach partition ports within eight cells the middle of the partition registers behind them, each at its own partition's pin arrival. The rows' pin difference is not padded out.
+     - The own clock check of the release run
+   * - B2
+     - The balance is made on extracted clock wires that the ECO then removes and routes again, which moved pins and leaf ends by 8 to 19 ps in the trial.
+     - serious
+     - Not taken. Keeping the clock wires through the ECO's full route was not tried on this router. The specification states the variance, and the routed result is judged by the own clock check.
+     - The own clock check of the release run
+   * - B3
+     - Hold repair ran on the doubled wire capacitance, which hides hold misses (FF hold -7.4 ps at global route in the trial), and no later round repaired hold.
+     - serious
+     - Hold repair reads the kit's own estimate. Every global-route round repairs slew, setup and hold and reports all three.
+     - Sign-off's hold at SS and FF of the release run
+   * - B4
+     - The kit's estimate already matches the extracted average (0.173 fF/um over the top's SPEF), so doubling the capacitance of changed nets over-repairs (4,105 buffers against 1,113 in the trial).
+     - minor
+     - Kept at 2 for the nets that repair builds, because the misses were on long bus nets with several times the average coupling (one carried 28 fF of coupling beside 6 fF to ground). The release run's slew and cell counts judge it.
+     - Sign-off's slew check of the release run
+   * - B5
+     - A leaf later than its target is never pulled in, and the tree sizes its chains to the 90th percentile leaf.
+     - minor
+     - Not taken. The tree aims 25 ps early so that fewer leaves end late.
+     - The own clock check of the release run
+   * - B6
+     - Comments and the specification compared late arrivals at the tree stage with the own check's middle arrivals.
+     - minor
+     - Figures restated in one measure (late at SS) and the rule each run used named.
+     - None needed
+   * - B7
+     - The SDC's port reference register is chosen when the SDC is read, before the pads move it.
+     - minor
+     - The ECO reads the SDC again after the leaf balance.
+     - Sign-off's port timing of the release run
+   * - B8
+     - The ECO checks no clock-path slew after adding pads.
+     - minor
+     - Not taken. Pads sit beside their leaf driver and the own clock check measures every clock pin.
+     - The own clock check of the release run
+   * - B9
+     - The abstract's register arrival is taken with an ideal clock edge, about 4 ps earlier than behind the top's tap, and had no guard against a missing arrival or an unrouted view.
+     - minor
+     - Guards added: a missing arrival stops the stage, and an unrouted view writes no figure, which the top's tree stage then rejects. The edge is not modelled.
+     - None needed
+
+   * - B10
+     - Outside the change: ``repair_clock_nets`` put SLVT ``BUFx3`` repeaters on the top's clock trunk (``wire16872``, ``wire16873`` in ``top-eco-2``), where the plan builds the tree from RVT buffers.
+     - minor
+     - Not taken in this release. The SLVT share stays far under its limit.
+     - The own cell-mix check of the release run
