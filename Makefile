@@ -1,3 +1,7 @@
+# Threads of each level's flow stages, fixed so that a run repeats exactly,
+# and of the other OpenROAD scripts
+PARTITION_THREADS ?= 8
+TOP_THREADS ?= 10
 NUM_THREADS ?= 8
 BUILD_DIR ?= build
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
@@ -22,6 +26,8 @@ YOSYS := yosys -c
 KLAYOUT := klayout -zz
 
 BLOCKS := $(PARTITION) $(TOP)
+THREADS_$(PARTITION) := $(PARTITION_THREADS)
+THREADS_$(TOP) := $(TOP_THREADS)
 
 .PHONY: all place signoff ci-flow cut-usage sources handoff check-floorplan early-$(PARTITION) early-$(TOP) test model clean check-floorplan-selftest FORCE
 FORCE:
@@ -34,7 +40,8 @@ define run_stage
 	@mkdir -p $(BUILD_DIR)/$(1)/logs
 	@echo "== $(1) $(2)"
 	@start=$$(date +%s); \
-	FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) SDC_FILE=$(SDC_$(1)) PARTITION_BUILD=$(BUILD_DIR)/$(PARTITION) $(3) \
+	FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) SDC_FILE=$(SDC_$(1)) PARTITION_BUILD=$(BUILD_DIR)/$(PARTITION) \
+	  NUM_THREADS=$(THREADS_$(1)) $(3) \
 	  > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/$(1)/logs/runtime.txt
 endef
@@ -299,15 +306,17 @@ handoff: $(foreach block,$(BLOCKS),$(BUILD_DIR)/$(block)/finish.odb $(BUILD_DIR)
 
 # Every level is judged, and the first failure does not stop the others.
 # Each level's judgment writes its exit status beside its reports, so that
-# the own checks that read those reports run even after a FAIL. With -j,
-# the partition's judgment and checks run while the top is built, and the
-# RTL checks from the start. SIGNOFF_FLAGS may add --record.
+# the own checks that read those reports run even after a FAIL. Checks of
+# the layout alone start once a level is finished, and those that read
+# sign-off's parasitics once it is judged. With -j they run beside the
+# remaining builds and judgments. SIGNOFF_FLAGS may add --record.
 SIGNOFF_FLAGS ?=
-CHECKS_$(PARTITION) := check-floorplan-$(PARTITION) scan-sim-$(PARTITION) clock-check-$(PARTITION) \
-  cell-mix-$(PARTITION)
-CHECKS_$(TOP) := check-floorplan-$(TOP) scan-sim-$(TOP) clock-check-$(TOP) cell-mix-$(TOP) flat-timing \
-  gate-latency port-timing
+CHECKS_layout-$(PARTITION) := check-floorplan-$(PARTITION) scan-sim-$(PARTITION) cell-mix-$(PARTITION)
+CHECKS_layout-$(TOP) := check-floorplan-$(TOP) scan-sim-$(TOP) cell-mix-$(TOP) gate-latency
+CHECKS_$(PARTITION) := clock-check-$(PARTITION)
+CHECKS_$(TOP) := clock-check-$(TOP) flat-timing port-timing
 CHECKS_rtl := xreset mutant-proofs
+CHECK_GROUPS := layout-$(PARTITION) layout-$(TOP) $(PARTITION) $(TOP) rtl
 
 # $(1) level
 define judge_rule
@@ -325,22 +334,24 @@ checks-$(1): $(2)
 	$$(MAKE) -k $$(CHECKS_$(1)); echo $$$$? > $$(SIGNOFF_OUT)/checks-$(1).status
 endef
 $(foreach block,$(BLOCKS),$(eval $(call judge_rule,$(block))))
+$(eval $(call checks_rule,layout-$(PARTITION),finish-$(PARTITION)))
+$(eval $(call checks_rule,layout-$(TOP),finish-$(TOP)))
 $(eval $(call checks_rule,$(PARTITION),judge-$(PARTITION)))
 $(eval $(call checks_rule,$(TOP),judge-$(TOP) judge-$(PARTITION)))
 $(eval $(call checks_rule,rtl,))
 
 signoff:
 	@rm -f $(SIGNOFF_OUT)/*.status
-	-$(MAKE) -k checks-$(PARTITION) checks-$(TOP) checks-rtl
+	-$(MAKE) -k $(addprefix checks-,$(CHECK_GROUPS))
 	@status=0; \
-	for name in $(BLOCKS) checks-$(PARTITION) checks-$(TOP) checks-rtl; do \
+	for name in $(BLOCKS) $(addprefix checks-,$(CHECK_GROUPS)); do \
 	  if [ ! -s $(SIGNOFF_OUT)/$$name.status ]; then echo "signoff: $$name did not run"; status=1; \
 	  elif [ "$$(cat $(SIGNOFF_OUT)/$$name.status)" != 0 ]; then \
 	    echo "signoff: $$name exit $$(cat $(SIGNOFF_OUT)/$$name.status)"; status=1; \
 	  else echo "signoff: $$name exit 0"; fi; \
 	done; \
 	exit $$status
-.PHONY: signoff $(addprefix judge-,$(BLOCKS)) $(addprefix checks-,$(BLOCKS) rtl)
+.PHONY: signoff $(addprefix judge-,$(BLOCKS)) $(addprefix checks-,$(CHECK_GROUPS))
 
 # Bench, coverage and mutants on the RTL; what is still missed stands in signoff/pending.
 SIGNOFF_JOBS ?= 12
