@@ -207,8 +207,10 @@ report_fast_hold $timing_report
 # (at the top, off a partition's area by up to 69 um), and nets that it moves
 # keep the estimate from before the move. Here every net reads its global
 # route, so a slew that the move broke shows, and repair_design mends it.
-# The cells it adds are legalized and their nets routed incrementally. A
-# round that adds nothing ends the loop, and a third one is the last.
+# The cells it adds are legalized and their nets routed incrementally. The
+# round is skipped when nothing misses. It is not repeated, because a third
+# round's incremental route on the partition was still removing overflow
+# after 34 minutes.
 proc slew_misses {} {
   unset_case_analysis [get_ports scan_en]
   set misses [sta::max_slew_violation_count]
@@ -218,7 +220,7 @@ proc slew_misses {} {
 proc worst_slacks {} {
   return [list [sta::worst_slack -max] [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
 }
-for {set round 2} {$round <= 3} {incr round} {
+for {set round 2} {$round <= 2} {incr round} {
   set misses [slew_misses]
   lassign [worst_slacks] setup hold_slow hold_fast
   puts [format "ECO round %d: %d slew misses, setup %.1f ps, hold %.1f ps at SS and %.1f ps at FF, at global route" \
