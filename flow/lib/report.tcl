@@ -29,12 +29,14 @@ report_wns -digits 1 > $timing_report
 report_tns -digits 1 >> $timing_report
 report_worst_slack -max -digits 1 >> $timing_report
 report_worst_slack -min -digits 1 >> $timing_report
+set report [open $timing_report a]
 foreach corner {SS FF} {
-  report_worst_slack -max -corner $corner -digits 1 >> $timing_report
-  report_worst_slack -min -corner $corner -digits 1 >> $timing_report
+  puts $report [format "worst slack max %s %.1f" $corner [sta::worst_slack -max -scene $corner]]
+  puts $report [format "worst slack min %s %.1f" $corner [sta::worst_slack -min -scene $corner]]
 }
+close $report
 report_clock_skew >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-report_checks -path_delay max -corner SS -group_path_count 10 -format full_clock_expanded -digits 1 >> $timing_report
-report_checks -path_delay min -corner FF -group_path_count 10 -format full_clock_expanded -digits 1 >> $timing_report
+report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded -digits 1 >> $timing_report
+report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded -digits 1 >> $timing_report
 report_design_area

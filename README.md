@@ -73,7 +73,7 @@ It runs `signoff run signoff/capuchin_se.toml --only lock,design,bench,coverage,
 | `make finish-capuchin_se` | both levels to GDS through the ECO stage (`finish-se_channel` for the partition alone, `eco-NAME` to stop after the ECO) |
 | `make check-floorplan` | floorplan and scan rules on the placed partition (`check-floorplan-capuchin_se` for the top) |
 | `make early-se_channel`, `make early-capuchin_se` | `signoff run --early` on each level |
-| `make signoff` | every level from a clean checkout to GDS, `signoff` on each level, then the project's own checks below |
+| `make -j4 signoff` | every level from a clean checkout to GDS with the flow's threads fixed per level (`PARTITION_THREADS=8`, `TOP_THREADS=10`), `signoff` on each level, and the project's own checks below, each group starting as soon as its inputs exist; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make scan-sim` | scan shift simulation through every chain of both final netlists (`scan-sim-selftest`) |
 | `make clock-check` | clock-tree slew at every pin, corner and mode, insertion delay, skew and skew across the partition ports (`checks-selftest`) |
 | `make flat-timing` | both levels flat in OpenSTA with extracted parasitics, setup at SS and hold at SS and FF |
@@ -81,6 +81,7 @@ It runs `signoff run signoff/capuchin_se.toml --only lock,design,bench,coverage,
 | `make xreset` | four-state reset simulation in Icarus (`xreset-selftest`) |
 | `make gate-latency` | the bench's pipeline run on the routed netlists of both levels, judging both latencies |
 | `make mutant-proofs` | proofs for mutants that no legal stimulus can tell from the design |
+| `make port-timing` | the worst slack of each interface of the top from its sign-off reports, as the integration notes table it (`port-timing-selftest`) |
 | `make cut-usage` | nets against tracks at the bus plan's three cuts, from the top's global route |
 | `make sources` | regenerates the top's supply feed points under the bump pads (`signoff/capuchin_se.sources.toml`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels into `build/handoff` |
