@@ -258,6 +258,16 @@ flat-timing:
 	  $(call own_check,scripts/flat_timing.tcl,$(TOP),$${corner},$${mode}); \
 	done; done; exit $$status
 
+# How long before a clk edge scan_en must settle, both levels flat at SS
+scan-enable-timing:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	  $(call own_check,scripts/scan_enable_timing.tcl,$(TOP),SS,$${mode}); \
+	done; \
+	grep -h '^scan_en' $(CHECKS_DIR)/scan_enable_timing_$(TOP)_SS_*.log; exit $$status
+.PHONY: scan-enable-timing
+
 # Vt mix and utilization of each level's final layout
 cell-mix: $(addprefix cell-mix-,$(BLOCKS))
 $(addprefix cell-mix-,$(BLOCKS)): cell-mix-%:
