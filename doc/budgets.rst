@@ -200,3 +200,9 @@ Top level
 ---------
 
 The top's ports follow the specification's limits: 590 ps for ``l2_``, 530 ps for ``pt_`` and 470 ps for every other port in ``func``, and 30% of the period for every port in ``shift``. Minimum delays are 0. ``rst_n`` also gets the core-side budget, but it is asynchronous at the top pin. Its recovery check at the synchronizer is replaced by a bound of one period from the launching edge, without clock latency, and its removal check is dropped because the release is synchronized.
+
+Against the release layout
+--------------------------
+
+Flat timing of the release run meets setup and hold on every partition bus, with at least 119 ps of setup at SS and 45 ps of hold at FF (the bus plan gives each bus's figure). The budgets therefore hold with room on every port. The budgets allow 200 ps for the ``scan_en`` tree, which was never measured when they were set. Timed flat at SS with the case lifted (``make scan-enable-timing``, release run), ``scan_en`` must change 2.60 ns before a ``clk`` edge at the top's pin to reach every scan-enable pin in time, so the tree takes far more than the allowance. Both modes hold ``scan_en`` by case analysis, so the allowance constrains no analysis, and the integration notes give the measured window instead.
+

@@ -39,7 +39,7 @@ Each bus is registered at both ends, so its wires have a whole cycle less the po
 Use at the three cuts
 ---------------------
 
-``make cut-usage`` counts, on the top's route guides, the nets that cross each cut on a vertical layer (M3, M5, M7) and reach at least 5 um past it on both sides, against the tracks of that layer in the region. The north cut is the north partitions' north edge, the mid cut the middle of the mid channel and the south cut the south partitions' south edge. The tracks are the layer's full count; the global router takes 25% of them off as its layer adjustment. The figures are from run ``top-groute-4`` (runs/top_clock.rst), with 0 overflow on every layer.
+``make cut-usage`` counts, on the top's route guides, the nets that cross each cut on a vertical layer (M3, M5, M7) and reach at least 5 um past it on both sides, against the tracks of that layer in the region. The north cut is the north partitions' north edge, the mid cut the middle of the mid channel and the south cut the south partitions' south edge. The tracks are the layer's full count; the global router takes 25% of them off as its layer adjustment. The figures are from the global route of the release run (runs record "Release 1.0"), with 0 overflow on every layer.
 
 .. list-table::
    :header-rows: 1
@@ -50,22 +50,22 @@ Use at the three cuts
      - West column (%)
      - East column (%)
    * - north
-     - 704 / 6,438 (10.9%)
-     - 20.0 / 6.8 / 0.3
-     - 0.0
-     - 0.0
+     - 608 / 6,438 (9.4%)
+     - 20.0 / 2.3 / 0.1
+     - 11.5
+     - 11.1
    * - mid
-     - 2,148 / 6,438 (33.4%)
-     - 47.0 / 29.9 / 13.8
-     - 0.3
+     - 2,069 / 6,438 (32.1%)
+     - 45.6 / 28.9 / 12.6
      - 0.2
+     - 0.0
    * - south
-     - 1,338 / 6,438 (20.8%)
-     - 30.9 / 20.8 / 2.9
-     - 3.6
-     - 3.1
+     - 1,320 / 6,438 (20.5%)
+     - 31.7 / 18.3 / 3.5
+     - 4.7
+     - 4.7
 
-The router kept nearly every bus in the spine. The plan put the pass-through and half of the south heads over the partition columns on M7, but with the spine at a third of its tracks the router had no reason to leave it, so the columns carry almost nothing. The worst cut is the mid channel, not the bottom cut that the plan expected, because the pass-through and the return cross it in the spine beside the north heads. It stands at 47% on M3, the most used layer, well inside the 75% that the router allows.
+The router kept most buses in the spine. The plan put the pass-through and half of the south heads over the partition columns on M7. At the north cut each column now carries about 700 nets (11%), where ``top-groute-4`` had none; we have not traced which buses they belong to. At the mid cut the columns carry almost nothing. The worst cut is the mid channel, not the bottom cut that the plan expected, because the pass-through and the return cross it in the spine beside the north heads. It stands at 46% on M3, the most used layer, well inside the 75% that the router allows.
 
 Repeaters
 ---------
@@ -75,7 +75,7 @@ The flow buffers long nets itself, so the repeaters are where the placer and the
 Proof
 -----
 
-Flat timing of both levels with extracted parasitics (``make flat-timing``) is the proof that the stations and routes meet the clock. The worst slack of the paths through each group of partition pins is below, from the top of run top-eco-2 with the partition of part-eco-2 (setup at SS, hold at SS and FF, mode ``func``). Every bus across the boundary meets both. The one setup miss of that run lies inside the spine's arbiter, not on a bus.
+Flat timing of both levels with extracted parasitics (``make flat-timing``) is the proof that the stations and routes meet the clock. The worst slack of the paths through each group of partition pins is below, from the release run (setup at SS, hold at SS and FF, mode ``func``). Every bus across the boundary meets both. The one setup miss of that run (-3.1 ps) lies inside each partition copy, not on a bus.
 
 .. list-table::
    :header-rows: 1
@@ -85,32 +85,32 @@ Flat timing of both levels with extracted parasitics (``make flat-timing``) is t
      - Hold, SS (ps)
      - Hold, FF (ps)
    * - L2 return (``ret_data``, ``ret_slot``, ``ret_valid``)
-     - 56.3 (``ret_data``)
-     - 124.4 (``ret_valid``)
-     - 42.4 (``ret_valid``)
+     - 154.2 (``ret_data``)
+     - 149.4 (``ret_valid``)
+     - 52.9 (``ret_valid``)
    * - stream heads and reads (``hd_data``, ``hd_credit``, ``hd_revoke``, ``rd_valid``, ``rd_advance``)
-     - 252.7 (``hd_data``)
-     - 155.7 (``hd_data``)
-     - 59.5 (``rd_advance``)
+     - 205.3 (``hd_data``)
+     - 95.9 (``hd_data``)
+     - 45.1 (``hd_data``)
    * - requests (``req_line``, ``req_slot``, ``req_valid``, ``req_credit``)
-     - 447.4 (``req_valid``)
-     - 181.6 (``req_valid``)
-     - 95.8 (``req_credit``)
+     - 449.9 (``req_valid``)
+     - 127.7 (``req_valid``)
+     - 65.9 (``req_valid``)
    * - store tags (``sa_tag0``, ``sa_tag1``, ``sa_two``, ``sa_valid``, ``sa_seq``, ``sa_acked``)
-     - 174.4 (``sa_tag1``)
-     - 213.6 (``sa_tag1``)
-     - 99.0 (``sa_two``)
+     - 205.8 (``sa_tag1``)
+     - 165.6 (``sa_tag0``)
+     - 75.3 (``sa_tag1``)
    * - configuration (``cfg_addr``, ``cfg_data``, ``cfg_valid``)
-     - 23.7 (``cfg_data``)
-     - 222.1 (``cfg_data``)
-     - 104.8 (``cfg_data``)
+     - 229.6 (``cfg_addr``)
+     - 251.0 (``cfg_data``)
+     - 103.9 (``cfg_data``)
    * - scan (``scan_in``, ``scan_out``)
-     - 109.8 (``scan_out``)
-     - 168.0 (``scan_in``)
-     - 94.4 (``scan_in``)
+     - 119.4 (``scan_out``)
+     - 205.1 (``scan_in``)
+     - 75.6 (``scan_in``)
    * - reset (``rst_n``)
-     - 564.6 (``rst_n``)
-     - 204.5 (``rst_n``)
-     - 103.7 (``rst_n``)
+     - 456.9 (``rst_n``)
+     - 202.8 (``rst_n``)
+     - 78.6 (``rst_n``)
 
-The use at the cuts and the repeater counts above are from ``top-groute-4`` and have not been measured again on the latest layout.
+The repeater counts above are from ``top-groute-4`` and have not been counted again on the release layout. The use at the cuts is from the release run's global route.

@@ -3,7 +3,7 @@ Capuchin-SE integration notes
 
 Capuchin-SE is delivered to the SoC as one hard block, ``capuchin_se``, placed between L2 and its DSP core. L2 and the incoming fill bus meet it on the north edge. The core, the load-store unit and the outgoing fill bus meet it on the south edge. Inside, four hardened partitions ``se_channel`` sit around a spine of top-level logic, and the SoC sees none of that structure. The ports and their behaviour are specified in the interface document, and the rules below are the ones that the SoC, L2 and the load-store unit must keep.
 
-Every figure names the run that gave it. Run names are those of the runs table and of the sign-off runs. The latest layout is the top of run top-eco-2, whose sign-off is ``capuchin_se_5``, with the partition of run part-eco-2, whose sign-off is ``se_channel_7``. Some sections still give the figures of the previous layout (top-route-1 with part-route-2, sign-off ``capuchin_se_1`` and ``se_channel_2``) and say so. The design is not signed off, and the misses are listed in the project's pending list.
+Every figure names the run that gave it. The layout of release 1.0 comes from one ``make signoff`` from a clean clone (runs record "Release 1.0", flow of commit 7d5a653), and "release run" below means its sign-off reports of both levels and its own checks. Where a figure is older, the section names its run from the runs table. The design is not signed off: sign-off gives SIGNOFF OPEN at both levels, and the misses are listed in the project's pending list.
 
 Outline and pins
 ----------------
@@ -58,11 +58,11 @@ The top routes signals on M2 to M7, and the partitions use M1 to M5. M8 and M9 c
 Clock
 -----
 
-``clk`` is the only clock, at 850 MHz (1.176 ns) in functional operation and 100 MHz (10 ns) in scan shift. It enters on M7 at the middle of the south edge. The top's tree drives the registers of the spine and bars and each partition's clock pin at the middle of its spine edge, and each partition builds its own tree from that pin. The top places the partition pins early by the partition's insertion delay, so that the registers on both sides of every partition boundary meet within 30 ps (specification, Clocking). The clock-path transition limit is 60 ps at SS.
+``clk`` is the only clock, at 850 MHz (1.176 ns) in functional operation and 100 MHz (10 ns) in scan shift. It enters on M7 at the middle of the south edge. The top's tree drives the registers of the spine and bars and each partition's clock pin at the middle of its spine edge, and each partition builds its own tree from that pin. The top places the partition pins early by the partition's insertion delay, and after routing it pads its own leaves towards the partition registers that they meet, so that the registers on both sides of every partition boundary come within 30 ps (specification, Clocking). The clock-path transition limit is 60 ps at SS.
 
 Port timing is counted from the mean clock arrival at the top's own registers, which hold every functional port. This mean is the block's insertion delay as the SoC sees it. The SoC's tree must clock the registers on the other side of every port at the same time, so it must reach ``clk`` early by that insertion delay at every corner. A difference between the two arrivals comes straight out of the port budgets below.
 
-The figures in this section are from ``make clock-check`` on the top of run top-eco-2 (sign-off ``capuchin_se_5``) read flat with the partition of part-eco-2 (``se_channel_7``).
+The figures in this section are from ``make clock-check`` on both levels read flat in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -72,27 +72,30 @@ The figures in this section are from ``make clock-check`` on the top of run top-
      - TT
      - FF
    * - mean arrival at the top's 6,351 registers (ps), the reference for port timing
-     - 637.3
-     - 455.6
-     - 347.9
+     - 644.3
+     - 459.4
+     - 352.4
    * - spread of the top's registers (ps)
-     - 593.6 to 674.4
-     - 432.1 to 479.0
-     - 336.4 to 362.7
+     - 604.6 to 677.9
+     - 438.5 to 482.0
+     - 336.3 to 373.4
    * - spread of the partitions' registers (ps)
-     - 607.3 to 682.3
-     - 444.8 to 492.6
-     - 343.3 to 388.7
+     - 606.6 to 685.5
+     - 444.5 to 493.7
+     - 343.8 to 384.7
    * - slew at the ``clk`` pin (ps)
      - 23.7
-     - 15.6
+     - 15.7
      - 11.8
+   * - register pairs across the partition ports over 30 ps, of 7,128
+     - 445 (worst 56.7)
+     - 61 (worst 46.7)
+     - 56 (worst 43.0)
 
-The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in ``capuchin_se_5``.
+The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in the release run (39.6 ps at SS).
 
-The SDC models the driver of ``clk`` as a ``BUFx2``. The pin drives one BUFx24 beside it, the root of the top's trunk, so its slew stays under 25 ps at SS. The SoC's clock driver must give 60 ps or less at ``clk``. We have not yet measured the input capacitance that it must drive.
+The SDC models the driver of ``clk`` as a ``BUFx2``. The pin drives one BUFx24 beside it, the root of the top's trunk, so its slew stays under 25 ps at SS. The SoC's clock driver must give 60 ps or less at ``clk``, into 2.41 fF at SS, the pin capacitance of the top's timing view.
 
-The figures of the sections below, from port timing on, are from the previous layout (``capuchin_se_1``) unless they name another run, and will be renewed from the closing run.
 
 Port timing
 -----------
@@ -145,7 +148,7 @@ Every functional port is registered in the spine or in one of the bars, with at 
 
 Every input is driven by a ``BUFx2`` and every output carries 5 fF in the analysis. A weaker driver or a heavier load in the SoC takes slack away.
 
-The worst slack of each interface in ``capuchin_se_1`` is below, taken from sign-off's slack for each endpoint. An input counts the endpoints whose worst path starts at one of its ports, and an output the ports themselves. Hold is the worse of SS and FF. These figures depend on the top's clock tree and will change with it.
+The worst slack of each interface in the release run is below, from sign-off's slack for each endpoint (``make port-timing``, which prints this table). An input counts the endpoints whose worst path starts at one of its ports, and an output the ports themselves. Hold is the worse of SS and FF. These figures depend on the top's clock tree and will change with it.
 
 .. list-table::
    :header-rows: 1
@@ -156,37 +159,41 @@ The worst slack of each interface in ``capuchin_se_1`` is below, taken from sign
      - Hold in (ps)
      - Hold out (ps)
    * - L2
-     - -18.3 (``l2_ret_tag[4]``)
-     - 1.6
-     - 23.7
-     - 150.8
+     - 5.2
+     - 77.1
+     - 25.0
+     - 149.0
    * - fill bus
-     - 4.5 (``pt_in_valid`` into a clock gate)
-     - 129.4
-     - -6.5 (``pt_in_data[226]``, SS)
-     - 104.7
+     - 32.9
+     - 111.0
+     - 15.4
+     - 99.9
    * - descriptors
-     - 224.7
-     - 436.0
-     - 5.1
-     - 85.9
+     - 221.7
+     - 449.4
+     - 20.5
+     - 64.9
    * - operands
-     - 135.2
-     - 294.8
-     - 2.8
-     - 57.0
+     - 99.5
+     - 332.9
+     - 16.3
+     - 46.0
    * - stores
-     - 74.8
-     - 388.4
-     - -12.4 (``st_push``, SS)
-     - 75.7
+     - 87.3
+     - 345.4
+     - 16.6
+     - 52.4
    * - scan, in ``func``
-     - 233.2
-     - 114.8
-     - -23.2 (``scan_in[29]``, SS)
-     - 114.3
+     - 234.3
+     - 103.3
+     - 15.9
+     - 155.7
 
-In ``shift`` every setup slack at the ports is above 6.3 ns, and hold at the ports is as in ``func``. ``rst_n`` meets its bound of one period with 654.4 ps to spare at SS.
+Inputs that start no endpoint's worst path, whose own slack is therefore not in the table: setup at SS ``l2_ret_tag[6]``, ``op0_req_advance``, ``op1_req_advance``; hold at SS ``l2_ret_tag[5]``, ``op1_req_advance``; hold at FF ``l2_ret_tag[5]``, ``op1_req_advance``.
+
+In ``shift`` the worst setup slack at the ports is 6.38 ns (``st_push``) and the worst hold slack is 34.4 ps (``st_push``), both at SS.
+
+``rst_n`` meets its recovery check with 687.6 ps to spare at SS (2 endpoints, worst ``u_reset_sync.u_second/SETN``). No removal or hold check starts at ``rst_n``.
 
 Reset
 -----
@@ -219,29 +226,29 @@ Pass-through
 
 The fill bus from L2 to L1D passes through the block on two registers, one in the north bar and one in the south bar. A beat on ``pt_in`` in cycle t appears on ``pt_out`` in cycle t + 2 and is captured downstream at edge t + 3, so the bus takes 3 cycles against the load-store team's limit of 4. Beats keep their order and one can be taken on every cycle. ``pt_out_data`` is defined only while ``pt_out_valid`` is high. Both registers are clock-gated by the valid bit, the north one in groups of 64 bits.
 
-The testbench measured a latency of exactly 3 cycles on every beat (``FIGURE pass_latency`` in ``capuchin_se_1``). Each side of the bus has an outside delay of 530 ps, and the worst slacks at its ports are in the port timing table. The route from the north bar to the south bar is inside the top's figures and is not reported on its own.
+The testbench measured a latency of exactly 3 cycles on every beat, on the RTL (``FIGURE pass_latency`` in the release run) and on the routed netlists of both levels (``make gate-latency`` in the release run). Each side of the bus has an outside delay of 530 ps, and the worst slacks at its ports are in the port timing table. The route from the north bar to the south bar is inside the top's figures and is not reported on its own.
 
 Scan
 ----
 
 The block has 32 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through spine segment k and then through chain k mod 8 of partition k / 8. Every flop but the first stage of the reset synchronizer is a scan flop, and every clock gate takes ``scan_en`` as its test enable. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` high. Capture runs at the functional clock and is timed as ``func``.
 
-- The chains hold 1,293 to 1,295 flops (run place-4), against a limit of 1,600.
-- The scan shift simulation passes on all 32 chains of the top of top-route-1, with the first partition's netlist (part-route-1) inside, and on the 8 chains of part-route-2 (runs record "First full pass").
-- In ``shift``, setup has more than 6.3 ns of slack at SS and hold misses by 58.1 ps at SS on scan-in paths (``capuchin_se_1``).
+- The chains hold 1,293 to 1,295 flops at the top and 1,095 to 1,096 in each partition, against a limit of 1,600.
+- The scan shift simulation passes on all 32 chains of the top's routed netlist with the partitions' routed netlist inside, and on the 8 chains of the partition (release run, ``make scan-sim``).
+- In ``shift`` at the ports, setup has 6.38 ns of slack at SS and hold 34.4 ps (``st_push``), and inside the block sign-off's hold meets in ``shift`` at every corner (+3.5 ps at FF).
 
-``scan_en`` is held constant by case analysis in each mode (0 in ``func``, 1 in ``shift``), so no analysis times a change of ``scan_en``. The top fans it out through a buffer tree to the spine and the four partitions. We have not measured the delay of that tree, so the settling time that the SoC's test controller must allow between a change of ``scan_en`` and the next clock edge is not given yet.
+``scan_en`` is held constant by case analysis in each mode (0 in ``func``, 1 in ``shift``), so sign-off times no change of ``scan_en``. The top fans it out through a buffer tree to the spine and the four partitions. ``make scan-enable-timing`` lifts the case and times the tree flat with both levels' parasitics at SS (release run). ``scan_en`` must change at least 2.60 ns before a ``clk`` edge at the pin and no sooner than 0.61 ns after one, over 44,860 scan-enable pins. A change of ``scan_en`` therefore needs at least 3.21 ns between the ``clk`` edges around it, which shift at 100 MHz gives. At 850 MHz that is more than two periods, so the switch between shift and capture needs a gap in the clock.
 
 Power
 -----
 
 Each partition has M1 and M2 rails and M5 straps of 0.12 um on a 5.4 um pitch. A pair of 0.216 um M5 straps runs the full height over the middle of every register-file column, so that each register file meets its own straps and takes its current straight up from its M4 supply stripes. The partition's supply pins are pieces of its M5 straps, each up to 10.8 um long and centred where an M8 strap of the same net crosses in the top (VDD 5.2 um and VSS 2.0 um above the partition's south edge, then every 10.8 um). The partition's pins are therefore tied to the top's M8 pitch and phase, and a change of either needs new partition views. The M9 straps are wider than 1.805 um, so the kit's rules ask for at least two cuts in every via that lands on them from above.
 
-The top adds M1 and M2 rails and M5 straps in the spine and bars (0.12 um wide on a 5.4 um pitch), and a mesh over the whole die of M8 horizontal and M9 vertical straps, 2.0 um wide on a 10.8 um pitch for each net. Stacked vias join M5 to M8 over the spine and over the partitions' supply pins, with single V5 and V6 cuts on their own M6 pads. M6 and M7 carry no straps. The block's supply pins are its M9 straps.
+The top adds M1 and M2 rails and M5 straps in the spine and bars (0.12 um wide on a 5.4 um pitch), and a mesh over the whole die of M8 horizontal and M9 vertical straps, 2.0 um wide on a 10.8 um pitch for each net. Stacked vias join M5 to M8 over the spine and over the partitions' supply pins, with single V5 and V6 cuts on their own M6 pads at a 0.096 um pitch. Inside the partition an M4 bar spans each register-file strap pair on every supply stripe of the register file. M6 and M7 carry no straps. The block's supply pins are its M9 straps.
 
 We assume that the SoC feeds M9 from a 16 um bump pad on a 50 um pitch for each rail. VDD pads are centred at (25 + 50i, 25 + 50j) um from the die's south-west corner, and VSS pads 25 um further in both directions, which gives 36 VDD and 30 VSS pads on this die. Sign-off feeds the grid at points along the M9 straps under each pad, generated by ``make sources``. If the SoC's bump plan differs, the IR figures below do not hold.
 
-The 3% static IR drop of each rail is shared as 2.5% for the top and 0.5% for the partition, because their drops add. Sign-off adds the 2 mW of each register file to the power that its Liberty view gives at the workload's activity, so each register file counts 6.7 mW, 80.7 mW of a partition's 88.6 mW. The drop figures are therefore higher than a flat 2 mW a register file would give.
+The 3% static IR drop of each rail is shared as 2.5% for the top and 0.5% for the partition, because their drops add. Sign-off adds the 2 mW of each register file to the power that its Liberty view gives at the workload's activity, so each register file counts 6.7 mW, 80.7 mW of a partition's 88.8 mW. The drop figures are therefore higher than a flat 2 mW a register file would give.
 
 .. list-table::
    :header-rows: 1
@@ -250,17 +257,17 @@ The 3% static IR drop of each rail is shared as 2.5% for the top and 0.5% for th
      - Value
      - Run
    * - Block power at TT, partitions included
-     - 377.7 mW
-     - ``capuchin_se_5``
+     - 382.8 mW
+     - release run
    * - Partition power at TT, register files included
-     - 88.6 mW
-     - ``se_channel_7``
+     - 88.8 mW
+     - release run
    * - Top's static IR drop, limit 2.5%
-     - VDD 2.29%, VSS 1.69%
-     - ``capuchin_se_5``
+     - VDD 1.57%, VSS 1.78%
+     - release run
    * - Partition's static IR drop, limit 0.5%
-     - VDD 0.24%, VSS 0.35%
-     - ``se_channel_7``
+     - VDD 0.23%, VSS 0.35%
+     - release run
 
 The power comes from the activity of the testbench's workload run (seed 1, 4,347 cycles at 1.176 ns, with the four streams filling at 1.0 line per cycle and 1,305 stores). The top's analysis takes each partition's current in at the middle of each of its supply pins, which is why the pins are cut into pieces at the M8 crossings (runs record "IR drop at both levels").
 
@@ -277,16 +284,14 @@ The top's port timing does not pass through a register file.
 Views
 -----
 
-``make handoff`` writes the GDS, LEF, a Liberty view for each corner, the netlist, the SPEF and the SDC of each mode for both levels into ``build/handoff``. The kit has one set of extraction rules, so one SPEF serves every corner. The views of the latest layout were written from top-eco-2 and part-eco-2.
+``make handoff`` writes the GDS, LEF, a Liberty view for each corner, the netlist, the SPEF and the SDC of each mode for both levels into ``build/handoff``. The kit has one set of extraction rules, so one SPEF serves every corner. The views of release 1.0 were written from the release run. Their sizes are: ``capuchin_se`` GDS 151.4 MB, LEF 0.47 MB, Liberty 2.6 MB a corner, netlist 10.8 MB, SPEF 82.6 MB; ``se_channel`` GDS 63.7 MB, LEF 0.23 MB, Liberty 0.96 MB a corner, netlist 6.7 MB, SPEF 84.3 MB. Each level's Liberty views are written one corner a session, from the extracted wires, and without the SDC's driving cell.
 
 Open items
 ----------
 
-The misses that concern integration, from the latest runs (top-eco-2 with part-eco-2):
+The misses that concern integration, from the release run:
 
-- Flat timing misses setup by 22.7 ps at SS on one arbiter endpoint inside the spine. Hold meets at SS (+15.5 ps) and FF (+5.3 ps), and every bus across the partition boundary meets setup.
-- 1,552 of the 7,128 register pairs across the partition ports are more than 30 ps apart at SS (worst 74.7 ps), 594 at TT and 323 at FF. One spine clock buffer reads 67.2 ps of slew at SS against 60 ps.
-- 147 pins of the top and 3 of the partition are over the 320 ps slew limit at SS.
-- The top's DRC breaks M6.S.2 and M4.W.3 with the 2 um M8 grid and the register-file straps.
-- Static IR drop meets its share at each level in sign-off (top 2.29% and 1.69%, partition 0.24% and 0.35%), but the sum across the levels is not shown, because the M5 run between the top's M8 crossings and the register files is counted at neither level (runs record "IR drop at both levels").
-- The port timing table and the scan figures above are from the earlier layout and have not been renewed. Not measured yet: the delay of the ``scan_en`` tree and the input capacitance of ``clk``.
+- Flat timing misses setup by 3.1 ps at SS on one path inside each partition copy (``u_chctl.abort_request_reg`` to ``u_chctl.u_assembly.low_origin[22]_reg``), the partition's own miss. Hold meets at SS (+23.4 ps) and FF (+3.5 ps), and every bus across the partition boundary meets setup and hold.
+- 445 of the 7,128 register pairs across the partition ports are more than 30 ps apart at SS (worst 56.7 ps), 61 at TT and 56 at FF, against 1,552, 594 and 323 before the ECO balanced the top's leaves. The clock-path slew meets 60 ps at every clock pin of both levels at every corner.
+- 63 repeater inputs of the top and 4 pins of the partition are over the 320 ps slew limit at SS. The top's are on long nets that cross a partition, where no repeater can stand.
+- Static IR drop meets its share at each level in sign-off (top 1.57% and 1.78%, partition 0.23% and 0.35%), but the sum across the levels is not shown, because the M5 run between the top's M8 crossings and the register files is counted at neither level (runs record "IR drop at both levels").

@@ -33,3 +33,5 @@ part-eco-2,this record,se_channel,finish,4.0,0.0,7.5,0,0,6291,37603,ECO on part-
 top-route-4,this record,capuchin_se,droute,-50.5,-90.1,-29.4,0,0,,,2.0 um M8 and M9 against part-eco-2 views; droute 20 min on 12 threads
 top-eco-2,this record,capuchin_se,finish,-22.7,-22.7,5.3,0,2050,,36312,ECO on top-route-4: 1151 cells added; IR 2.29% VDD and 1.69% VSS; slew 147 pins over; DRC M6.S.2 and M4.W.3 in sampled windows; flat setup -22.7 ps; sign-off capuchin_se_5
 gate-eco-2,this record,capuchin_se,gatesim,,,,,,,,gate-level latency on top-eco-2 with part-eco-2 netlists: read 7 and pass-through 3 cycles over 400 reads and 250 beats
+part-release,7d5a653,se_channel,finish,-3.1,-3.1,4.5,0,0,6348,38112,release run (make -j4 signoff; 8 threads): ECO 733 + 107 cells; IR 0.23% VDD and 0.35% VSS; slew 4 pins over; hold buffers 118; sign-off SIGNOFF OPEN on setup and slew
+top-release,7d5a653,capuchin_se,finish,5.2,0.0,3.5,0,0,6105,40571,release run (10 threads) against part-release views with wires: ECO 3871 + 1180 cells with 798 clock pads; IR 1.57% VDD and 1.78% VSS; DRC pass; slew 63 pins over; hold buffers 1164; sign-off SIGNOFF OPEN on slew and levels
