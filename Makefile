@@ -58,6 +58,7 @@ SETTINGS_groute := macro_libs setup_margin hold_margin min_route_layer min_clock
 SETTINGS_droute := min_route_layer min_clock_layer max_route_layer
 SETTINGS_eco := macro_libs eco_setup_margin eco_hold_margin eco_slew_margin eco_wire_cap_scale eco_leaf_balance \
   min_route_layer min_clock_layer max_route_layer
+SETTINGS_vt := macro_libs vt_setup_margin vt_hold_margin vt_rounds
 SETTINGS_finish := macro_libs
 SETTINGS_abstract := macro_libs
 
@@ -118,7 +119,17 @@ $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.sig
 	$$(call run_stage,$(1),eco,$(OPENROAD) flow/lib/eco.tcl)
 	$$(call run_stage,$(1),eco_route,ROUTE_INPUT=eco_groute ROUTE_OUTPUT=eco $(OPENROAD) flow/lib/droute.tcl)
 
-$$($(1)_dir)/finish.sig: $$($(1)_dir)/eco.odb $$(LAYOUTS_$(1)) FORCE
+# Vt swaps on the routed database: the first session chooses them on
+# extracted parasitics, the second applies them to the routed database.
+$$($(1)_dir)/vt.sig: $$($(1)_dir)/eco.odb $$(VIEWS_$(1)) FORCE
+	@mkdir -p $$($(1)_dir) && $$(call settings,$(1),vt)
+	@flow/lib/stamp.sh $$@ $$< $$(VIEWS_$(1)) $$($(1)_setup) flow/lib/vt_swap.tcl flow/lib/vt_apply.tcl flow/lib/clock_tree.tcl \
+	  $$($(1)_dir)/vt.settings
+$$($(1)_dir)/vt.odb: $$($(1)_dir)/vt.sig
+	$$(call run_stage,$(1),vt_choose,$(OPENROAD) flow/lib/vt_swap.tcl)
+	$$(call run_stage,$(1),vt_apply,$(OPENROAD) flow/lib/vt_apply.tcl)
+
+$$($(1)_dir)/finish.sig: $$($(1)_dir)/vt.odb $$(LAYOUTS_$(1)) FORCE
 	@mkdir -p $$($(1)_dir) && $$(call settings,$(1),finish)
 	@flow/lib/stamp.sh $$@ $$< $$(LAYOUTS_$(1)) $$($(1)_setup) flow/lib/finish.tcl flow/lib/gds.py $$($(1)_dir)/finish.settings
 $$($(1)_dir)/finish.odb: $$($(1)_dir)/finish.sig
@@ -142,6 +153,7 @@ cts-$(1): $$($(1)_dir)/cts.odb
 groute-$(1): $$($(1)_dir)/groute.odb
 droute-$(1): $$($(1)_dir)/droute.odb
 eco-$(1): $$($(1)_dir)/eco.odb
+vt-$(1): $$($(1)_dir)/vt.odb
 finish-$(1): $$($(1)_dir)/finish.odb
 abstract-$(1): $$($(1)_dir)/$(1).lef
 # Reads whatever the block's placement left, and fails without one.
@@ -151,7 +163,7 @@ report-$(1): $$($(1)_dir)/$$(REPORT_STAGE).odb
 	$$(call run_stage,$(1),report_$$(REPORT_STAGE),REPORT_STAGE=$$(REPORT_STAGE) $(OPENROAD) flow/lib/report.tcl)
 clean-$(1):
 	rm -rf $$($(1)_dir)
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) droute-$(1) eco-$(1) finish-$(1) abstract-$(1) check-floorplan-$(1) report-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) droute-$(1) eco-$(1) vt-$(1) finish-$(1) abstract-$(1) check-floorplan-$(1) report-$(1) clean-$(1)
 endef
 
 SDC_$(PARTITION) ?= constraints/$(PARTITION).func.sdc

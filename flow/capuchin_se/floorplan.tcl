@@ -226,3 +226,38 @@ if {$pieces == 0 || $off_phase > 0} {
   error "partition supply pin pieces: $off_phase of $pieces off the M8 mesh"
 }
 puts "partition supply pin pieces: $pieces, each under an M8 strap of its net"
+
+# EDGE STRIPS
+# Between the die edge and each partition's obstruction lies a strip about
+# 3 um wide with free M2 to M5 tracks and no rows. The router ran the
+# outer bits of the fill bus down it on M3 for 145 um, about 4.5 kOhm
+# with no place for a repeater, and their slew ended 38% over the limit
+# (release run). The strips are closed to M2-M5, so those nets cross the
+# partitions on M7 as planned.
+set partition_master_db [[lindex $partitions 0] getMaster]
+set inner_edge inf
+foreach obstruction [$partition_master_db getObstructions] {
+  if {[[$obstruction getTechLayer] getName] eq "M3"} {
+    set inner_edge [expr {min($inner_edge, [$obstruction xMin])}]
+  }
+}
+if {$inner_edge == inf} {
+  error "$partition_master has no M3 obstruction"
+}
+set die_width_dbu [[$dbblock getDieArea] xMax]
+set strips 0
+foreach inst $partitions {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set strip [list 0 [expr {[$box xMin] + $inner_edge}]]
+  } else {
+    set strip [list [expr {[$box xMax] - $inner_edge}] $die_width_dbu]
+  }
+  foreach layer {M2 M3 M4 M5} {
+    odb::dbObstruction_create $dbblock [[ord::get_db_tech] findLayer $layer] \
+      [lindex $strip 0] [$box yMin] [lindex $strip 1] [$box yMax]
+    incr strips
+  }
+}
+puts [format "edge strips closed to M2-M5: %d obstructions, %.2f um wide" $strips \
+  [expr {double([[[lindex $partitions 0] getBBox] xMin] + $inner_edge) / $dbu}]]

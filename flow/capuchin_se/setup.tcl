@@ -49,6 +49,14 @@ set eco_setup_margin 20
 set eco_hold_margin 8
 set eco_slew_margin 40
 set eco_wire_cap_scale 2.0
+
+# Vt swaps after the ECO's route, on extracted parasitics. Each round takes
+# the cells of the paths under the margin one flavour faster, where hold
+# keeps its margin.
+set vt_setup_margin 10
+set vt_hold_margin 8
+set vt_rounds 5
+
 # The ECO pads the spine's clock leaves again on extracted wires, towards
 # the partitions' register arrival (eco.tcl, CLOCK LEAF BALANCE).
 set eco_leaf_balance 1

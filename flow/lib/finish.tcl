@@ -1,5 +1,5 @@
 source flow/lib/load.tcl
-open_stage eco SS none
+open_stage vt SS none
 set dbblock [ord::get_db_block]
 
 # ROUTING VIOLATIONS
