@@ -53,7 +53,7 @@ SETTINGS_floorplan := macro_lefs macro_libs regfile_master regfile_count core_ut
   core_size macro_channel macro_halo core_margin pin_layer min_route_layer min_clock_layer \
   max_route_layer supply_layer spine_width north_bar south_bar mid_channel partition_master
 SETTINGS_place := macro_libs place_density scan_chains scan_band partition_master
-SETTINGS_cts := macro_libs regfile_master setup_margin hold_margin partition_leaf_offset
+SETTINGS_cts := macro_libs regfile_master setup_margin hold_margin partition_leaf_offset leaf_port_span
 SETTINGS_groute := macro_libs setup_margin hold_margin min_route_layer min_clock_layer max_route_layer
 SETTINGS_droute := min_route_layer min_clock_layer max_route_layer
 SETTINGS_eco := macro_libs eco_setup_margin eco_hold_margin eco_slew_margin eco_wire_cap_scale eco_leaf_balance \
@@ -93,7 +93,8 @@ $$($(1)_dir)/place.odb: $$($(1)_dir)/place.sig
 
 $$($(1)_dir)/cts.sig: $$($(1)_dir)/place.odb FORCE
 	@mkdir -p $$($(1)_dir) && $$(call settings,$(1),cts)
-	@flow/lib/stamp.sh $$@ $$< $$($(1)_setup) flow/lib/cts.tcl flow/lib/clock_tree.tcl flow/$(1)/clock.tcl $$($(1)_dir)/cts.settings
+	@flow/lib/stamp.sh $$@ $$< $$($(1)_setup) flow/lib/cts.tcl flow/lib/clock_tree.tcl flow/$(1)/clock.tcl $$(CLOCK_$(1)) \
+	  $$($(1)_dir)/cts.settings
 $$($(1)_dir)/cts.odb: $$($(1)_dir)/cts.sig
 	$$(call run_stage,$(1),cts,$(OPENROAD) flow/lib/cts.tcl)
 
@@ -176,6 +177,8 @@ PARTITION_VIEWS := $(BUILD_DIR)/$(PARTITION)/$(PARTITION).lef \
 VIEWS_$(TOP) := $(PARTITION_VIEWS)
 # and merges the partition's layout into its own
 LAYOUTS_$(TOP) := $(BUILD_DIR)/$(PARTITION)/finish.odb
+# Its tree also reads the procedures for partition ports.
+CLOCK_$(TOP) := flow/lib/clock_ports.tcl
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 

@@ -1,4 +1,5 @@
 source flow/lib/clock_tree.tcl
+source flow/lib/clock_ports.tcl
 
 set leaf_buffer BUFx12_ASAP7_75t_R
 set trunk_buffer BUFx24_ASAP7_75t_R
@@ -15,6 +16,7 @@ set clock_net [[$dbblock findBTerm clk] getNet]
 # its clock pin, which its abstract measures on extracted wires.
 set partition_insertion [partition_register_arrival $partition_build/${partition_master}_insertion.txt]
 puts "partition register arrival from its abstract: $partition_insertion ps"
+set port_arrival [partition_port_arrivals $partition_build/${partition_master}_insertion.txt]
 
 # PARTITION PINS OFF THE NET
 set partition_pins {}
@@ -30,6 +32,13 @@ foreach iterm [loads_of $clock_net] {
 # 24 um, and free-running registers get a BUFx6f for as many.
 set leaf_drivers [make_leaf_drivers $clock_net $gate_master $free_leaf_buffer 16 24.0]
 
+# A leaf grouped by place alone held return registers whose partition
+# registers sit up to 42 ps apart inside the partition, and no one leaf
+# time met all of them (release 1.0, 24 of 244 port leaves). Such leaves
+# are split by that arrival.
+set partition_names [lmap iterm $partition_pins {[$iterm getInst] getName}]
+set leaf_drivers [split_port_leaves $leaf_drivers $port_arrival $partition_names $leaf_port_span]
+
 # CLOCK ROOT
 # A BUFx24 just inside the die at the clock pin, so that the port's input
 # sees one short load.
@@ -39,15 +48,16 @@ set clock_root [new_buffer $trunk_buffer clock_root $trunk_x [expr {[$pin_box yM
 
 # TRUNK
 # BUFx24s up the spine's centre line from the root, at most 80 um apart,
-# with a stop at the height of each row of partition clock pins and one
+# with a stop midway between the two rows of partition clock pins and one
 # in the north bar. A trunk buffer drives only the next one and a second
-# BUFx24 beside it, which serves the stop's taps and trees, so that the
-# trunk's nets stay short of the slew limit without splitting.
+# BUFx24 beside it, which serves the stop's trees, so that the trunk's
+# nets stay short of the slew limit without splitting.
 set rows [lsort -unique -integer [lmap iterm $partition_pins {lindex [pin_xy $iterm] 1}]]
+set branch_y [expr {([lindex $rows 0] + [lindex $rows end]) / 2}]
 set north_row [expr {[[$dbblock getCoreArea] yMax] - 5 * $dbu}]
 set stops {}
 set last_y [lindex [$clock_root getLocation] 1]
-foreach row [concat $rows [list $north_row]] {
+foreach row [list $branch_y $north_row] {
   set count [expr {int(ceil(double($row - $last_y) / (80 * $dbu)))}]
   for {set index 1} {$index <= $count} {incr index} {
     lappend stops [expr {$last_y + ($row - $last_y) * $index / $count}]
@@ -60,18 +70,40 @@ foreach y $stops {
   set index [dict size $trunk_at]
   set buffer [new_buffer $trunk_buffer clock_trunk_$index $trunk_x $y $trunk_net]
   set trunk_net [output_net $buffer]
+  if {$y == $branch_y} {
+    set branch_net $trunk_net
+  }
   set local [new_buffer $trunk_buffer clock_stop_$index [expr {$trunk_x + 2 * $dbu}] $y $trunk_net]
   dict set trunk_at $y $local
 }
 
+# PARTITION BRANCH
+# The partition pins are fed from the trunk at the branch stop, through
+# BUFx24s up and down the centre line to each row, at most 60 um apart,
+# so that the northern and southern pins see the same buffers and wires.
+# Fed from the stops at their own heights and evened by pads on estimated
+# wires, the northern pins routed 24 ps earlier than estimated and the
+# southern ones 4 ps, so the south came 22 ps late (release 1.0, SS).
+set branch [new_buffer $trunk_buffer clock_branch [expr {$trunk_x - 2 * $dbu}] $branch_y $branch_net]
+set steps [expr {max(1, int(ceil(double($branch_y - [lindex $rows 0]) / (60 * $dbu))))}]
+set row_net {}
+foreach row $rows {
+  set net [output_net $branch]
+  for {set index 1} {$index <= $steps} {incr index} {
+    set y [expr {$branch_y + ($row - $branch_y) * $index / $steps}]
+    set net [output_net [new_buffer $trunk_buffer clock_row_[dict size $row_net]_$index $trunk_x $y $net]]
+  }
+  dict set row_net $row $net
+}
+
 # PARTITION TAPS
-# A BUFx16f beside each partition's clock pin, fed from the trunk stop at
-# its height.
+# A BUFx16f beside each partition's clock pin, fed from the branch at its
+# row.
 set taps {}
 foreach iterm $partition_pins {
   lassign [pin_xy $iterm] x y
   set x [expr {$x < $trunk_x ? $x + 2 * $dbu : $x - 2 * $dbu}]
-  set tap [new_buffer $tap_buffer "clock_tap_[[$iterm getInst] getName]" $x $y [output_net [dict get $trunk_at $y]]]
+  set tap [new_buffer $tap_buffer "clock_tap_[[$iterm getInst] getName]" $x $y [dict get $row_net $y]]
   $iterm connect [output_net $tap]
   dict set taps [$tap findITerm A] $iterm
 }
@@ -133,6 +165,10 @@ set partition_pin [mean $pin_arrivals]
 set target [expr {$partition_pin + $partition_insertion + $partition_leaf_offset}]
 puts [format "Partition clock pins: %s ps, target for spine registers %.1f ps" \
   [join [lmap time $pin_arrivals {format %.1f $time}] ", "] $target]
+set pin_arrival {}
+foreach {input iterm} $taps time $pin_arrivals {
+  dict set pin_arrival [[$iterm getInst] getName] $time
+}
 
 # SPINE DELAY
 # BUFx4s ahead of each spine tree until its 90th percentile leaf is within
@@ -172,7 +208,14 @@ for {set round 0} {$round < 2} {incr round} {
 # The chains slow the edges into the spine trees, so their nets are
 # checked again.
 split_slow_nets $leaf_drivers 50.0 $trunk_buffer
-balance_leaves $leaf_drivers $pad_buffer $target
+
+# LEAF BALANCE
+# Leaves at partition ports aim at their own partition registers, the
+# others at the target, all with the same early offset.
+set targets [port_leaf_targets $leaf_drivers $port_arrival $pin_arrival $partition_leaf_offset]
+puts [format "Port leaves: %d of %d, targets %.1f to %.1f ps" [dict size $targets] [dict size $leaf_drivers] \
+  [tcl::mathfunc::min {*}[dict values $targets]] [tcl::mathfunc::max {*}[dict values $targets]]]
+balance_leaf_targets $leaf_drivers $pad_buffer $targets $target
 
 global_connect
 detailed_placement

@@ -71,6 +71,11 @@ set eco_leaf_balance 1
 # the partitions' routed port-register arrival but cannot speed up a late
 # one, so the tree aims 25 ps early.
 set partition_leaf_offset -25.0
+# Spine leaf drivers are split so that the partition registers behind
+# each one's ports lie within this span (ps, late at SS, from the
+# partition's clock pin). The boundary limit is 30 ps, and the ECO's pads
+# and its route take up to half of it.
+set leaf_port_span 10.0
 
 # SCAN
 set scan_chains 32

@@ -40,10 +40,9 @@ report_fast_hold $timing_report
 # 707 ps at the tree stage, and sat up to 75 ps from the partitions' port
 # registers (top-eco-2, own clock check). Here the leaves are padded again on
 # the extracted wires, towards the partitions' routed port-register arrival:
-# the mean arrival at their clock pins plus the arrival at the registers
-# behind their ports that the partition's abstract wrote. Pads count round
-# down, so the target has half a pad added, which centres the leaves on it.
-# A leaf later than that keeps its time.
+# the arrival at their clock pins plus the arrival at the registers behind
+# their ports that the partition's abstract wrote. A leaf later than its
+# target keeps its time.
 if {$eco_leaf_balance} {
   source flow/lib/clock_tree.tcl
   source flow/lib/clock_ports.tcl
@@ -60,49 +59,22 @@ if {$eco_leaf_balance} {
   if {[dict size $pin_arrival] == 0} {
     error "no partition clock pins"
   }
-  set target [expr {[mean [dict values $pin_arrival]] + $partition_register + 12.0}]
+  set target [expr {[mean [dict values $pin_arrival]] + $partition_register}]
   puts [format "ECO leaf balance: partition clock pins %s ps, port-register arrival %.1f ps, target %.1f ps" \
     [join [lmap time [dict values $pin_arrival] {format %.1f $time}] ", "] $partition_register $target]
   set leaves [built_leaf_drivers ICG clock_free_leaf_]
 
-  # A leaf whose registers meet partition ports aims at the middle of the
-  # partition registers behind those ports, each at its partition's pin
-  # arrival plus its port's register arrival. Others aim at the target.
-  set targets {}
-  dict for {leaf entry} $leaves {
-    lassign $entry input sinks
-    set times {}
-    foreach sink $sinks {
-      set register [$sink getInst]
-      if {![is_register $register]} continue
-      set early inf
-      set late -inf
-      foreach iterm [$register getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[[$iterm getMTerm] getName] in {SI SE}} continue
-        foreach end [cone_ends $net [$iterm isOutputSignal] 8 200] {
-          set block [$end getInst]
-          set port [[$end getMTerm] getName]
-          if {![[$block getMaster] isBlock] || ![dict exists $port_arrival $port]} continue
-          set time [expr {[dict get $pin_arrival [$block getName]] + [dict get $port_arrival $port]}]
-          set early [expr {min($early, $time)}]
-          set late [expr {max($late, $time)}]
-        }
-      }
-      if {$late >= $early} {
-        lappend times [expr {($early + $late) / 2.0}]
-      }
-    }
-    if {[llength $times] > 0} {
-      dict set targets $input [expr {[mean $times] + 12.0}]
-    }
-  }
+  # A leaf whose registers meet partition ports aims midway between the
+  # earliest and the latest partition register behind those ports. The
+  # pads of all leaves are counted together, since a pad moves its
+  # siblings too. Balanced group by group, later groups' pads moved a leaf
+  # of an earlier group by 13 ps (release 1.0).
+  set targets [port_leaf_targets $leaves $port_arrival $pin_arrival 0.0]
   set boundary [dict values $targets]
   puts [format "ECO leaf balance: %d leaf drivers, %d at partition ports with targets %.1f to %.1f ps" \
     [dict size $leaves] [llength $boundary] [tcl::mathfunc::min {*}$boundary] [tcl::mathfunc::max {*}$boundary]]
   est::set_parasitics_src placement
-  balance_leaf_groups $leaves BUFx2_ASAP7_75t_R $targets $target
+  balance_leaf_targets $leaves BUFx2_ASAP7_75t_R $targets $target 0
 
   # The SDC counts port delays from a register near the mean arrival, which
   # the pads have moved.

@@ -94,7 +94,7 @@ proc slew_violators {} {
 # Worst slack from a path search. The running worst slack of the timer
 # read -434 ps after one swap, while every path met, so it is not used.
 proc worst {delay scene} {
-  set paths [find_timing_paths -path_delay $delay -scenes $scene]
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack]
   if {[llength $paths] == 0} {
     error "no $delay path at $scene"
   }
