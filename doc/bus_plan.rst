@@ -3,6 +3,8 @@ Bus plan
 
 The spine carries every wide bus of the block between the north bar, the four partitions and the south bar. The partitions use M1 to M5 and are blocked to the top on those layers, so the top routes signals over them only on M6 and M7, and in the spine, bars and mid channel on M2 to M7. M8 and M9 carry power only.
 
+Between the die edge and the outer edge of each partition's blockage lies a strip 3.24 um wide with free M2 to M5 tracks and no rows. The router ran the outermost pass-through bits down these strips on M3, 145 um without a repeater site, so the top's floorplan closes them to M2 to M5 and those bits cross the partitions on M7 as planned (runs record "Vt swap and edge strips").
+
 Buses and stations
 ------------------
 

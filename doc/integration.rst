@@ -3,7 +3,7 @@ Capuchin-SE integration notes
 
 Capuchin-SE is delivered to the SoC as one hard block, ``capuchin_se``, placed between L2 and its DSP core. L2 and the incoming fill bus meet it on the north edge. The core, the load-store unit and the outgoing fill bus meet it on the south edge. Inside, four hardened partitions ``se_channel`` sit around a spine of top-level logic, and the SoC sees none of that structure. The ports and their behaviour are specified in the interface document, and the rules below are the ones that the SoC, L2 and the load-store unit must keep.
 
-Every figure names the run that gave it. The layout of release 1.0 comes from one ``make signoff`` from a clean clone (runs record "Release 1.0", flow of commit 7d5a653), and "release run" below means its sign-off reports of both levels and its own checks. Where a figure is older, the section names its run from the runs table. The design is not signed off: sign-off gives SIGNOFF OPEN at both levels, and the misses are listed in the project's pending list.
+Every figure names the run that gave it. The current layout is that of runs ``part-vt`` and ``top-branch`` (runs record "Vt swap and edge strips"): the partition from the release databases with the vt stage added, and the top from its tree stage with the branch-fed partition pins. Sign-off gives SIGNOFF PASS at both levels there. The design is still not signed off, because the project's own clock check fails across the partition ports at TT and FF and the IR drop summed across the levels is not measured. Where a figure is older, the section names its run.
 
 Outline and pins
 ----------------
@@ -62,7 +62,7 @@ Clock
 
 Port timing is counted from the mean clock arrival at the top's own registers, which hold every functional port. This mean is the block's insertion delay as the SoC sees it. The SoC's tree must clock the registers on the other side of every port at the same time, so it must reach ``clk`` early by that insertion delay at every corner. A difference between the two arrivals comes straight out of the port budgets below.
 
-The figures in this section are from ``make clock-check`` on both levels read flat in the release run.
+The figures in this section are from ``make clock-check`` on both levels read flat in run ``top-branch``.
 
 .. list-table::
    :header-rows: 1
@@ -72,29 +72,29 @@ The figures in this section are from ``make clock-check`` on both levels read fl
      - TT
      - FF
    * - mean arrival at the top's 6,351 registers (ps), the reference for port timing
-     - 644.3
-     - 459.4
-     - 352.4
+     - 640.2
+     - 457.8
+     - 352.2
    * - spread of the top's registers (ps)
-     - 604.6 to 677.9
-     - 438.5 to 482.0
-     - 336.3 to 373.4
+     - 613.4 to 677.4
+     - 437.5 to 488.8
+     - 334.7 to 379.9
    * - spread of the partitions' registers (ps)
-     - 606.6 to 685.5
-     - 444.5 to 493.7
-     - 343.8 to 384.7
+     - 614.5 to 677.5
+     - 454.0 to 501.0
+     - 357.3 to 397.7
    * - slew at the ``clk`` pin (ps)
-     - 23.7
-     - 15.7
-     - 11.8
+     - 23.6
+     - 15.6
+     - 11.7
    * - register pairs across the partition ports over 30 ps, of 7,128
-     - 445 (worst 56.7)
-     - 61 (worst 46.7)
-     - 56 (worst 43.0)
+     - 2 (worst 35.6)
+     - 483 (worst 42.0)
+     - 2,247 (worst 44.0)
 
-The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in the release run (39.6 ps at SS).
+The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in run ``top-branch`` (35.6 ps at SS, 31.0 ps at TT, 27.8 ps at FF).
 
-The SDC models the driver of ``clk`` as a ``BUFx2``. The pin drives one BUFx24 beside it, the root of the top's trunk, so its slew stays under 25 ps at SS. The SoC's clock driver must give 60 ps or less at ``clk``, into 2.41 fF at SS, the pin capacitance of the top's timing view.
+The SDC models the driver of ``clk`` as a ``BUFx2``. The pin drives one BUFx24 beside it, the root of the top's trunk, so its slew stays under 25 ps at SS. The SoC's clock driver must give 60 ps or less at ``clk``, into 2.40 fF at SS, the pin capacitance of the top's timing view (run ``top-branch``).
 
 
 Port timing
@@ -148,7 +148,7 @@ Every functional port is registered in the spine or in one of the bars, with at 
 
 Every input is driven by a ``BUFx2`` and every output carries 5 fF in the analysis. A weaker driver or a heavier load in the SoC takes slack away.
 
-The worst slack of each interface in the release run is below, from sign-off's slack for each endpoint (``make port-timing``, which prints this table). An input counts the endpoints whose worst path starts at one of its ports, and an output the ports themselves. Hold is the worse of SS and FF. These figures depend on the top's clock tree and will change with it.
+The worst slack of each interface in run ``top-branch`` is below, from sign-off's slack for each endpoint (``make port-timing``, which prints this table). An input counts the endpoints whose worst path starts at one of its ports, and an output the ports themselves. Hold is the worse of SS and FF. These figures depend on the top's clock tree and will change with it.
 
 .. list-table::
    :header-rows: 1
@@ -159,41 +159,41 @@ The worst slack of each interface in the release run is below, from sign-off's s
      - Hold in (ps)
      - Hold out (ps)
    * - L2
-     - 5.2
-     - 77.1
-     - 25.0
-     - 149.0
+     - 24.2
+     - 21.4
+     - 24.6
+     - 134.8
    * - fill bus
-     - 32.9
-     - 111.0
-     - 15.4
-     - 99.9
+     - 34.4
+     - 110.3
+     - 13.1
+     - 105.9
    * - descriptors
-     - 221.7
-     - 449.4
-     - 20.5
-     - 64.9
+     - 216.2
+     - 459.3
+     - 16.8
+     - 57.6
    * - operands
-     - 99.5
-     - 332.9
-     - 16.3
-     - 46.0
+     - 115.6
+     - 349.5
+     - 24.4
+     - 44.8
    * - stores
-     - 87.3
-     - 345.4
-     - 16.6
-     - 52.4
-   * - scan, in ``func``
-     - 234.3
      - 103.3
-     - 15.9
-     - 155.7
+     - 335.1
+     - 31.6
+     - 58.6
+   * - scan, in ``func``
+     - 224.2
+     - 93.5
+     - 16.8
+     - 163.6
 
-Inputs that start no endpoint's worst path, whose own slack is therefore not in the table: setup at SS ``l2_ret_tag[6]``, ``op0_req_advance``, ``op1_req_advance``; hold at SS ``l2_ret_tag[5]``, ``op1_req_advance``; hold at FF ``l2_ret_tag[5]``, ``op1_req_advance``.
+Inputs that start no endpoint's worst path, whose own slack is therefore not in the table: setup at SS ``op0_req_advance``, ``op1_req_advance``; hold at SS ``l2_ret_tag[6]``, ``op1_req_advance``; hold at FF ``l2_ret_tag[5]``, ``l2_ret_tag[6]``, ``op1_req_advance``.
 
-In ``shift`` the worst setup slack at the ports is 6.38 ns (``st_push``) and the worst hold slack is 34.4 ps (``st_push``), both at SS.
+In ``shift`` the worst setup slack at the ports is 6.39 ns (``scan_out[6]``) and the worst hold slack is 39.6 ps (``pt_in_data[322]``), both at SS.
 
-``rst_n`` meets its recovery check with 687.6 ps to spare at SS (2 endpoints, worst ``u_reset_sync.u_second/SETN``). No removal or hold check starts at ``rst_n``.
+``rst_n`` meets its recovery check with 686.8 ps to spare at SS (2 endpoints, worst ``u_reset_sync.u_second/SETN``). No removal or hold check starts at ``rst_n``.
 
 Reset
 -----
@@ -226,7 +226,7 @@ Pass-through
 
 The fill bus from L2 to L1D passes through the block on two registers, one in the north bar and one in the south bar. A beat on ``pt_in`` in cycle t appears on ``pt_out`` in cycle t + 2 and is captured downstream at edge t + 3, so the bus takes 3 cycles against the load-store team's limit of 4. Beats keep their order and one can be taken on every cycle. ``pt_out_data`` is defined only while ``pt_out_valid`` is high. Both registers are clock-gated by the valid bit, the north one in groups of 64 bits.
 
-The testbench measured a latency of exactly 3 cycles on every beat, on the RTL (``FIGURE pass_latency`` in the release run) and on the routed netlists of both levels (``make gate-latency`` in the release run). Each side of the bus has an outside delay of 530 ps, and the worst slacks at its ports are in the port timing table. The route from the north bar to the south bar is inside the top's figures and is not reported on its own.
+The testbench measured a latency of exactly 3 cycles on every beat, on the RTL (``FIGURE pass_latency`` in the release run) and on the routed netlists of both levels (``make gate-latency`` in run ``top-branch``). Each side of the bus has an outside delay of 530 ps, and the worst slacks at its ports are in the port timing table. The route from the north bar to the south bar is inside the top's figures and is not reported on its own.
 
 Scan
 ----
@@ -234,10 +234,10 @@ Scan
 The block has 32 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through spine segment k and then through chain k mod 8 of partition k / 8. Every flop but the first stage of the reset synchronizer is a scan flop, and every clock gate takes ``scan_en`` as its test enable. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` high. Capture runs at the functional clock and is timed as ``func``.
 
 - The chains hold 1,293 to 1,295 flops at the top and 1,095 to 1,096 in each partition, against a limit of 1,600.
-- The scan shift simulation passes on all 32 chains of the top's routed netlist with the partitions' routed netlist inside, and on the 8 chains of the partition (release run, ``make scan-sim``).
-- In ``shift`` at the ports, setup has 6.38 ns of slack at SS and hold 34.4 ps (``st_push``), and inside the block sign-off's hold meets in ``shift`` at every corner (+3.5 ps at FF).
+- The scan shift simulation passes on all 32 chains of the top's routed netlist with the partitions' routed netlist inside, and on the 8 chains of the partition (``make scan-sim`` in runs ``top-branch`` and ``part-vt``).
+- In ``shift`` at the ports, setup has 6.39 ns of slack at SS and hold 39.6 ps (``pt_in_data[322]``), and inside the block sign-off's hold meets in ``shift`` at every corner (+6.2 ps at FF), all in run ``top-branch``.
 
-``scan_en`` is held constant by case analysis in each mode (0 in ``func``, 1 in ``shift``), so sign-off times no change of ``scan_en``. The top fans it out through a buffer tree to the spine and the four partitions. ``make scan-enable-timing`` lifts the case and times the tree flat with both levels' parasitics at SS (release run). ``scan_en`` must change at least 2.60 ns before a ``clk`` edge at the pin and no sooner than 0.61 ns after one, over 44,860 scan-enable pins. A change of ``scan_en`` therefore needs at least 3.21 ns between the ``clk`` edges around it, which shift at 100 MHz gives. At 850 MHz that is more than two periods, so the switch between shift and capture needs a gap in the clock.
+``scan_en`` is held constant by case analysis in each mode (0 in ``func``, 1 in ``shift``), so sign-off times no change of ``scan_en``. The top fans it out through a buffer tree to the spine and the four partitions. ``make scan-enable-timing`` lifts the case and times the tree flat with both levels' parasitics at SS (run ``top-branch``). ``scan_en`` must change at least 2.64 ns before a ``clk`` edge at the pin and no sooner than 0.61 ns after one, over 45,038 scan-enable pins. A change of ``scan_en`` therefore needs at least 3.25 ns between the ``clk`` edges around it, which shift at 100 MHz gives. At 850 MHz that is more than two periods, so the switch between shift and capture needs a gap in the clock.
 
 Power
 -----
@@ -257,17 +257,17 @@ The 3% static IR drop of each rail is shared as 2.5% for the top and 0.5% for th
      - Value
      - Run
    * - Block power at TT, partitions included
-     - 382.8 mW
-     - release run
+     - 384.3 mW
+     - ``top-branch``
    * - Partition power at TT, register files included
      - 88.8 mW
-     - release run
+     - ``part-vt``
    * - Top's static IR drop, limit 2.5%
-     - VDD 1.57%, VSS 1.78%
-     - release run
+     - VDD 1.58%, VSS 1.60%
+     - ``top-branch``
    * - Partition's static IR drop, limit 0.5%
      - VDD 0.23%, VSS 0.35%
-     - release run
+     - ``part-vt``
 
 The power comes from the activity of the testbench's workload run (seed 1, 4,347 cycles at 1.176 ns, with the four streams filling at 1.0 line per cycle and 1,305 stores). The top's analysis takes each partition's current in at the middle of each of its supply pins, which is why the pins are cut into pieces at the M8 crossings (runs record "IR drop at both levels").
 
@@ -284,14 +284,12 @@ The top's port timing does not pass through a register file.
 Views
 -----
 
-``make handoff`` writes the GDS, LEF, a Liberty view for each corner, the netlist, the SPEF and the SDC of each mode for both levels into ``build/handoff``. The kit has one set of extraction rules, so one SPEF serves every corner. The views of release 1.0 were written from the release run. Their sizes are: ``capuchin_se`` GDS 151.4 MB, LEF 0.47 MB, Liberty 2.6 MB a corner, netlist 10.8 MB, SPEF 82.6 MB; ``se_channel`` GDS 63.7 MB, LEF 0.23 MB, Liberty 0.96 MB a corner, netlist 6.7 MB, SPEF 84.3 MB. Each level's Liberty views are written one corner a session, from the extracted wires, and without the SDC's driving cell.
+``make handoff`` writes the GDS, LEF, a Liberty view for each corner, the netlist, the SPEF and the SDC of each mode for both levels into ``build/handoff``. The kit has one set of extraction rules, so one SPEF serves every corner. The views of release 1.0 were written from the release run. The current layout's views, written in run ``top-branch`` but not released, have these sizes: ``capuchin_se`` GDS 153.1 MB, LEF 0.47 MB, Liberty 2.6 MB a corner, netlist 11.0 MB, SPEF 84.5 MB; ``se_channel`` GDS 63.8 MB, LEF 0.23 MB, Liberty 0.96 MB a corner, netlist 6.7 MB, SPEF 84.3 MB. Each level's Liberty views are written one corner a session, from the extracted wires, and without the SDC's driving cell.
 
 Open items
 ----------
 
-The misses that concern integration, from the release run:
+The misses that concern integration, from runs ``part-vt`` and ``top-branch``:
 
-- Flat timing misses setup by 3.1 ps at SS on one path inside each partition copy (``u_chctl.abort_request_reg`` to ``u_chctl.u_assembly.low_origin[22]_reg``), the partition's own miss. Hold meets at SS (+23.4 ps) and FF (+3.5 ps), and every bus across the partition boundary meets setup and hold.
-- 445 of the 7,128 register pairs across the partition ports are more than 30 ps apart at SS (worst 56.7 ps), 61 at TT and 56 at FF, against 1,552, 594 and 323 before the ECO balanced the top's leaves. The clock-path slew meets 60 ps at every clock pin of both levels at every corner.
-- 63 repeater inputs of the top and 4 pins of the partition are over the 320 ps slew limit at SS. The top's are on long nets that cross a partition, where no repeater can stand.
-- Static IR drop meets its share at each level in sign-off (top 1.57% and 1.78%, partition 0.23% and 0.35%), but the sum across the levels is not shown, because the M5 run between the top's M8 crossings and the register files is counted at neither level (runs record "IR drop at both levels").
+- Register pairs across the partition ports more than 30 ps apart: 2 of the 7,128 at SS (worst 35.6 ps), 483 at TT (worst 42.0 ps) and 2,247 at FF (worst 44.0 ps). The tree balances them at SS only, and at TT and FF the spine's registers come early. Flat timing meets setup (+10.1 ps at SS) and hold (+19.9 ps at SS, +4.5 ps at FF) with these clocks, and every bus across the partition boundary meets both. The clock-path slew meets 60 ps at every clock pin of both levels at every corner.
+- Static IR drop meets its share at each level in sign-off (top 1.58% and 1.60%, partition 0.23% and 0.35%), but the sum across the levels is not shown, because the M5 run between the top's M8 crossings and the register files is counted at neither level (runs record "IR drop at both levels").

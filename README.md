@@ -4,31 +4,31 @@ Capuchin-SE is the stream buffer beside one VLIW DSP core of a 5G baseband SoC. 
 
 ![Placed top level (left) and partition (right)](doc/images/layout.png)
 
-The picture shows the routed top level (left), with the four partitions as blocks around the spine, and the routed partition (right) with its twelve register files along the north and south edges, both from the release run. Green is cell density, fill left out.
+The picture shows the routed top level (left), with the four partitions as blocks around the spine, and the routed partition (right) with its twelve register files along the north and south edges, from runs `top-branch` and `part-vt`. Green is cell density, fill left out.
 
-The design is **not signed off**. Release 1.0 was built by one `make -j4 signoff` from a clean clone (runs record "Release 1.0", flow of commit 7d5a653). `signoff` gives SIGNOFF OPEN at both levels, so every check that fails is on the pending list with its figure and cause: the partition misses setup by 3.1 ps on one endpoint and has 4 pins over the slew limit, and the top has 63 repeater inputs over the slew limit on long nets across the partitions. Everything else passes at both levels, DRC, LVS and IR drop among them. Of the project's own checks, the top's clock check still finds 445 register pairs across the partition ports more than 30 ps apart. Figures that rest on the register files' typical-only model are estimates.
+The design is **not signed off**. `signoff` gives SIGNOFF PASS at both levels on the current layout (runs `part-vt` and `top-branch`, runs record "Vt swap and edge strips"), but two of the project's own checks do not pass: the top's clock check finds register pairs across the partition ports more than 30 ps apart at TT and FF, and the IR drop summed across the two levels is not measured. Both stand in `signoff/pending` with their figures and causes, with two surviving mutants. Figures that rest on the register files' typical-only model are estimates.
 
 ## Targets and results
 
-Every figure below is from the release run: the flow of commit 7d5a653, sign-off reports in `build/signoff/se_channel` and `build/signoff/capuchin_se`, and the own checks of the same `make signoff`.
+Every figure below is from runs `part-vt` (partition) and `top-branch` (top), with the sign-off reports and own checks of those runs. Neither came from one `make signoff` from a clean checkout: `part-vt` took the release run's databases on from their ECO through the new vt stage, and `top-branch` ran the top from its tree stage on the views of `part-vt` with the partition's ECO held back (runs record "Vt swap and edge strips").
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Clock, setup at SS | 1.176 ns, 35 ps uncertainty, 5% OCV | partition -3.1 ps (1 endpoint, TNS -3.1 ps); top +5.2 ps; flat -3.1 ps on the same partition path in all four copies, every boundary bus met (worst `scan_out` +119.4 ps) | signoff slack, make flat-timing |
-| Hold at SS and FF | 8 ps uncertainty | partition +24.9 ps at SS, +4.5 ps at FF; top +23.4 ps at SS, +3.5 ps at FF; flat +23.4 ps at SS, +3.5 ps at FF | signoff slack, make flat-timing |
-| Hold buffers | | partition 118, top 1,164 (5,205 in the first full pass) | flow logs |
-| Clock tree | 60 ps clock-path slew at SS, 30 ps across partition ports | slew met at every clock pin of both levels at SS (worst 58.2 ps); partition insertion 285 to 337 ps at SS (mean 307 ps, skew 52 ps); top registers 605 to 678 ps flat at SS (mean 644 ps); 445 of 7,128 register pairs across the partition ports over 30 ps at SS (worst 56.7 ps), 61 at TT, 56 at FF | make clock-check |
+| Clock, setup at SS | 1.176 ns, 35 ps uncertainty, 5% OCV | partition +14.0 ps; top +10.1 ps; flat +10.1 ps, every boundary bus met (worst `scan_out` +111.9 ps) | signoff slack, make flat-timing |
+| Hold at SS and FF | 8 ps uncertainty | partition +24.9 ps at SS, +4.5 ps at FF; top +19.9 ps at SS, +6.2 ps at FF; flat +19.9 ps at SS, +4.5 ps at FF | signoff slack, make flat-timing |
+| Hold buffers | | partition 118, top 3,111 (1,164 in release 1.0) | flow logs |
+| Clock tree | 60 ps clock-path slew at SS, 30 ps across partition ports | slew met at every clock pin of both levels; partition insertion 285 to 337 ps at SS (mean 307 ps, skew 52 ps); top registers 613 to 677 ps flat at SS (mean 640 ps); register pairs across the partition ports over 30 ps: 2 of 7,128 at SS (worst 35.6 ps), 483 at TT (worst 42.0 ps), 2,247 at FF (worst 44.0 ps) | make clock-check |
 | Modes | `func`, `shift` at 100 MHz | both SDCs pass sign-off's `sdc`, `constrained` and `exceptions` at both levels | signoff |
 | Port budgets | L2 590 ps, pass-through 530 ps, core side 470 ps | in the SDC, counted from the mean clock arrival; worst port slack per interface in the integration notes | make port-timing |
 | Partition utilization and shape | 52%, 1.5:1, long edge on the spine | 52.0% at floorplan, 58.4% routed, 94.6 x 142.6 um | make cell-mix |
 | Plain channels | at most 12 um | 11.88 um between facing register files | place-4 |
 | Layers | partition M1 to M5, top to M7, M8 and M9 power | sign-off's routing check passes at both levels | signoff routing |
-| SLVT share | at most 32% per level | 3.8% partition, 3.2% top | make cell-mix |
-| Static IR drop | 2.5% top, 0.5% partition | partition 0.23% VDD, 0.35% VSS; top 1.57% VDD, 1.78% VSS with the partitions at 88.8 mW each; the sum across the levels is not shown (pending `ir-across-levels`) | signoff ir |
-| Slew, capacitance, fanout | Liberty's limits | partition 4 pins over the 320 ps slew limit at SS (worst 353.0 ps); top 63 over at SS (worst 441.3 ps) | signoff electrical |
+| SLVT share | at most 32% per level | 3.8% partition, 3.1% top | make cell-mix |
+| Static IR drop | 2.5% top, 0.5% partition | partition 0.23% VDD, 0.35% VSS; top 1.58% VDD, 1.60% VSS with the partitions at 88.8 mW each; the sum across the levels is not shown (pending `ir-across-levels`) | signoff ir |
+| Slew, capacitance, fanout | Liberty's limits | met at both levels (worst slew 314.5 ps at the top against 320 ps) | signoff electrical |
 | DRC and LVS | no class of error beyond a stock block's | both pass at both levels (sign-off's deck on sampled windows) | signoff drc, lvs |
-| Cells and area | about 112,000 placed cells | 38,112 a partition and 40,571 at the top, 145,089 over all levels; dies 13,487 and 97,082 um2 | signoff |
-| Power | | 382.8 mW at TT on the workload run, 88.8 mW of it in each partition | signoff power |
+| Cells and area | about 112,000 placed cells | 38,112 a partition and 42,049 at the top; dies 13,487 and 97,082 um2 | signoff |
+| Power | | 384.3 mW at TT on the workload run, 88.8 mW of it in each partition | signoff power |
 | Sustained fill | at least 0.95 lines per cycle | 1.0 (`FIGURE fill_rate`, workload run) | signoff bench |
 | Single-stream drain | at least 0.25 lines per cycle (interface, Throughput) | 0.595, and 0.404 with L2 answering in 56 to 63 cycles | signoff bench |
 | Stream read latency | at most 7 cycles | 7 on the RTL bench and on the routed netlists of both levels (400 reads) | signoff bench, make gate-latency |
@@ -36,9 +36,9 @@ Every figure below is from the release run: the flow of commit 7d5a653, sign-off
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | partition 100% and 100%; top 86.7% of 30 and 100% in control; two survivors stay listed (the test notes in `tests`) | signoff mutants |
 | Scan chains | at most 1,600 flops | 1,095 to 1,096 partition, 1,293 to 1,295 top; every chain of both routed netlists shifts in simulation | make scan-sim |
-| Sign-off | `signoff` gives SIGNOFF PASS at every level | SIGNOFF OPEN at both levels; see `signoff/pending` | signoff |
+| Sign-off | `signoff` gives SIGNOFF PASS at every level | SIGNOFF PASS at both levels (27 and 28 checks); own clock check and IR across levels open, see `signoff/pending` | signoff |
 
-The clock trees of both levels are built by our scripts (specification, Clocking): gate clones as leaves, halving trees, a trunk up the top's spine, and after routing the ECO pads the top's leaves towards the partition registers they meet (runs record "Release 1.0"). The ECO stage repairs each routed database on extracted parasitics, makes one more round on global routes and routes every wire again (runs record "ECO stage on the routed databases"). The partition's grid puts a strap pair over every register-file column and cuts its supply pins into pieces under the top's M8, and the top's M8 and M9 straps are 2 um wide (runs record "IR drop at both levels").
+The clock trees of both levels are built by our scripts (specification, Clocking): gate clones as leaves, halving trees, a trunk up the top's spine with a branch that feeds the four partition pins alike, and spine leaves split and padded towards the partition registers they meet, at the tree and again after routing (runs record "Vt swap and edge strips"). The ECO stage repairs each routed database on extracted parasitics, makes one more round on global routes and routes every wire again (runs record "ECO stage on the routed databases"). The vt stage then takes cells on paths short of setup, and drivers of nets over the slew limit, one Vt flavour faster on the routed database, where hold keeps its margin, with no new wire. The top closes the strips between the die edge and the partitions to M2 to M5, so that no long net runs there without a repeater site. The partition's grid puts a strap pair over every register-file column and cuts its supply pins into pieces under the top's M8, and the top's M8 and M9 straps are 2 um wide (runs record "IR drop at both levels").
 
 The RTL is frozen (specification, RTL freeze): from here an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline at freeze is 293.76 x 330.48 um for the top and 94.608 x 142.56 um for the partition.
 
@@ -46,18 +46,7 @@ The FIFO holds 32 lines per stream on twelve `fakeregfile_32x46` macros, chosen 
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its figures come from one `make -j4 signoff` from a clean clone with the flow of commit 7d5a653; the commits after it change only documents, the pending list, `flow/lib/report.tcl` and the own `make scan-enable-timing`, none of which `make signoff` runs (runs record "Release 1.0"). `make handoff` builds every view of both levels from it. The release is made from the best routed databases, which are not signed off: `signoff` gives SIGNOFF OPEN at both levels. These rows of `signoff/pending` remain:
-
-| Row | Figure | Cause |
-|---|---|---|
-| `se_channel:slack:setup/func/SS` | -3.1 ps on one endpoint | the ECO left 2.9 ps at global route and its reroute took the rest |
-| `se_channel:electrical:slew/*` | 4 pins, worst 353.0 ps | nets that came out longer from the ECO's reroute |
-| `capuchin_se:electrical:slew/*` | 63 pins, worst 441.3 ps | long nets across a partition, where no repeater can stand, with heavy coupling |
-| `capuchin_se:levels` | partition OPEN | the two partition rows above |
-| `flat-timing` | -3.1 ps at SS | the partition's own path, in all four copies |
-| `clock-check-capuchin_se` | 445 register pairs over 30 ps at SS, worst 56.7 ps | leaves padded in 24 ps steps and moved again by the ECO's reroute; late leaves are not pulled in |
-| `ir-across-levels` | not measured | the M5 run from the top's M8 crossings to the register files is counted at neither level |
-| `mutant-release-slot14`, `mutant-release-slot24` | two surviving mutants | no test reaches them, and their proof was undecided |
+Release 1.0 is commit 69b3345. Its figures come from one `make -j4 signoff` from a clean clone with the flow of commit 7d5a653 (runs record "Release 1.0"), and `make handoff` built every view of both levels from it. `signoff` gave SIGNOFF OPEN at both levels: the partition missed setup by 3.1 ps on one endpoint and had 4 pins over the slew limit, and the top had 63 repeater inputs over the slew limit on long nets across the partitions. The layout described above has replaced it in the flow but has not been released.
 
 ## Documents
 
@@ -88,7 +77,7 @@ It runs `signoff run signoff/capuchin_se.toml --only lock,design,bench,coverage,
 |---|---|
 | `make place` | both levels through placement |
 | `make ci-flow` | `se_channel` through global placement |
-| `make finish-capuchin_se` | both levels to GDS through the ECO stage (`finish-se_channel` for the partition alone, `eco-NAME` to stop after the ECO) |
+| `make finish-capuchin_se` | both levels to GDS through the ECO and vt stages (`finish-se_channel` for the partition alone, `eco-NAME` or `vt-NAME` to stop after a stage) |
 | `make check-floorplan` | floorplan and scan rules on the placed partition (`check-floorplan-capuchin_se` for the top) |
 | `make early-se_channel`, `make early-capuchin_se` | `signoff run --early` on each level |
 | `make -j4 signoff` | every level from a clean checkout to GDS with the flow's threads fixed per level (`PARTITION_THREADS=8`, `TOP_THREADS=10`), `signoff` on each level, and the project's own checks below, each group starting as soon as its inputs exist; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
