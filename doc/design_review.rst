@@ -324,3 +324,58 @@ The tree stage's target, the views' wires and the ECO's leaf balance changed aft
      - minor
      - Not taken in this release. The SLVT share stays far under its limit.
      - The own cell-mix check of the release run
+
+
+Review of the vt stage, edge strips and partition branch
+--------------------------------------------------------
+
+The vt stage, the closed edge strips and the top's new tree (branch-fed partition pins, split spine leaves and per-leaf targets) were checked by a reviewer who had no part in them, against the requirements, the scripts and the records of ``part-vt``, ``top-strips`` and ``top-branch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Leaves are balanced at SS only. The spine's delay is built from BUFx4 and BUFx2 pads, which lose about 48% of their delay from SS to FF, while the partition's registers lose about 42%, so a pair matched at SS has the spine side about 21 ps early at FF. ``u_xbar.cross1[270]_reg`` and ``u_ch2/hd_data[270]_reg`` are 42.0 ps apart at FF, and 2,247 pairs are over 30 ps (56 in the release).
+     - serious
+     - Not taken yet. The partition's abstract would write its port-register arrival at FF as well, and each leaf would aim where its SS and FF errors come out equal and opposite, or the spine's delay would be built from stages that scale like the partition's tree.
+     - Listed as ``clock-check-capuchin_se`` in the pending list; the own clock check of ``top-branch``
+   * - C2
+     - The partition's abstract writes no register arrival behind ``scan_in``, so a chain-end spine flop aims at the common target. Both pairs over 30 ps at SS are at ``scan_in[3]`` (``op1_data[164]_reg`` against ``u_ch2/hd_data[277]_reg``, 35.6 ps), and so is the worst pair at FF.
+     - serious
+     - Not taken yet. The abstract would write the ``scan_in`` registers' arrival too. Shift timing meets, so only the boundary rule is hit.
+     - The own clock check of ``top-branch``
+   * - C3
+     - The vt stage of ``top-branch`` ran the script of ``58bad26``, whose printed worst slack came from the reset input's path group (686.8 ps), while the top's ECO route had left -13.2 ps of setup that the stage's swaps closed. The record named ``f7e42ae`` for the whole flow and did not say that the top's setup rests on the stage.
+     - minor
+     - Record corrected with the before and after figures. The printed worst slack is sorted across path groups since ``f7e42ae``.
+     - Runs record "Vt swap and edge strips"
+   * - C4
+     - The slew round swaps registers too (``hd_data[464]_reg`` to LVT in ``part-vt``), which the record's wording excluded.
+     - minor
+     - Record corrected. A register's driver swap is kept, since the flavours share their layout and the flop's timing is re-read in every check.
+     - Sign-off's slack of ``part-vt``
+   * - C5
+     - Routed, the branch-fed partition pins spread 14.1 ps (359.4 to 373.5 ps at SS), against 1.1 ps at the tree stage.
+     - minor
+     - Not taken yet. The ECO could pad the early taps on the routed arrival.
+     - The own clock check of ``top-branch``
+   * - C6
+     - ``repair_design`` put SLVT ``BUFx3`` repeaters on the top's clock trunk again (``wire17239`` on the branch stop's net), where the tree is built from RVT buffers, and the trunk net then drives three loads where the comment says two.
+     - minor
+     - Not taken, as B10. The SLVT share stays far under its limit.
+     - The own cell-mix check of ``top-branch``
+   * - C7
+     - The record counted hold buffers from the repair's log lines (1,164 to 3,111) and left out the clock's cost: 2,096 clock pads against 1,162, 196 leaf copies, and 6.2 mW of clock power against 4.5 mW at TT.
+     - minor
+     - Record completed with the layout's counts and the clock power.
+     - Runs record "Vt swap and edge strips"
+   * - C8
+     - The leaf balance stops after four rounds, and the pads of the last round (4 at the tree, 3 in the ECO) are not measured again.
+     - minor
+     - Not taken. The effect is a few picoseconds on a handful of leaves.
+     - The own clock check of ``top-branch``

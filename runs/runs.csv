@@ -37,4 +37,4 @@ part-release,7d5a653,se_channel,finish,-3.1,-3.1,4.5,0,0,6348,38112,release run 
 top-release,7d5a653,capuchin_se,finish,5.2,0.0,3.5,0,0,6105,40571,release run (10 threads) against part-release views with wires: ECO 3871 + 1180 cells with 798 clock pads; IR 1.57% VDD and 1.78% VSS; DRC pass; slew 63 pins over; hold buffers 1164; sign-off SIGNOFF OPEN on slew and levels
 part-vt,58bad26,se_channel,finish,14.0,0.0,4.5,0,0,6348,38112,vt stage on the release ECO database (8 threads): 47 swaps (43 RVT to LVT and 4 LVT to SLVT); slew 0 pins over; IR 0.23% VDD and 0.35% VSS; SLVT 3.8%; sign-off SIGNOFF PASS
 top-strips,58bad26,capuchin_se,finish,22.2,0.0,-2.1,0,0,6057,40301,edge strips closed to M2-M5 against part-vt views (10 threads): slew 1 pin over (327.4 ps; 63 in the release); hold -2.1 ps at FF on one input path; IR 1.54% VDD and 1.60% VSS; hold buffers 1225; flat hold +2.3 ps at FF; clock check 524/29/11 pairs over 30 ps at SS/TT/FF; sign-off SIGNOFF FAIL on hold
-top-branch,f7e42ae,capuchin_se,finish,10.1,0.0,6.2,0,0,6271,42049,branch-fed partition pins and per-leaf targets against part-vt views (10 threads; partition ECO not rerun): 1379 tree pads and 717 ECO pads; hold buffers 3111; vt 33 swaps; slew 0 pins over; IR 1.58% VDD and 1.60% VSS; SLVT 3.1%; flat +10.1 ps setup and +4.5 ps hold at FF; clock check 2/483/2247 pairs over 30 ps at SS/TT/FF; sign-off SIGNOFF PASS
+top-branch,f7e42ae,capuchin_se,finish,10.1,0.0,6.2,0,0,6271,42049,branch-fed partition pins and per-leaf targets against part-vt views (10 threads; partition ECO not rerun; vt script of 58bad26): 1379 tree pads and 717 ECO pads; hold buffers 3111; vt 33 swaps took setup from -13.2 ps; slew 0 pins over; IR 1.58% VDD and 1.60% VSS; SLVT 3.1%; flat +10.1 ps setup and +4.5 ps hold at FF; clock check 2/483/2247 pairs over 30 ps at SS/TT/FF; sign-off SIGNOFF PASS

@@ -9,7 +9,7 @@ This run took the release databases on from their ECO. Two misses of release 1.0
 Vt swap on the routed partition
 -------------------------------
 
-The ECO repairs on global routes and then draws every wire again, so a few picoseconds can always come back in its route. A Vt swap needs no wire at all: the ASAP7 flavours of a cell have the same outline, pins and obstructions and differ only in their implant layers (we compared the three LEF libraries cell by cell). The new ``vt`` stage therefore runs after the ECO's route. A first session extracts the routed database, times it at SS and FF with the SPEF read per corner, and takes every cell on the data path of each endpoint under 10 ps of setup one flavour faster (RVT to LVT, LVT to SLVT), registers and clock cells aside. A swap that takes the hold slack through the cell under 8 ps is taken back. The drivers of nets over the slew limit are then swapped the same way. A second session applies the list to a fresh copy of the routed database, because extraction redraws the wires in memory and drops the router's patches.
+The ECO repairs on global routes and then draws every wire again, so a few picoseconds can always come back in its route. A Vt swap needs no wire at all: the ASAP7 flavours of a cell have the same outline, pins and obstructions and differ only in their implant layers (we compared the three LEF libraries cell by cell). The new ``vt`` stage therefore runs after the ECO's route. A first session extracts the routed database, times it at SS and FF with the SPEF read per corner, and takes every cell on the data path of each endpoint under 10 ps of setup one flavour faster (RVT to LVT, LVT to SLVT), registers and clock cells aside. A swap that takes the hold slack through the cell under 8 ps is taken back. The drivers of nets over the slew limit are then swapped the same way, registers included. A second session applies the list to a fresh copy of the routed database, because extraction redraws the wires in memory and drops the router's patches.
 
 Two things in OpenROAD had to be worked around. A timing path read after a swap crashed the tool (an assertion in the vertex table), so each round reads all its paths before the first swap. The timer's running worst slack read -434 ps after a single swap of an AND2 on the failing path, while ``report_checks`` showed every path met and the worst at +2.9 ps, so the stage reports worst slack from a path search instead.
 
@@ -20,7 +20,7 @@ On the release partition::
     slew round 1: 2 nets over the limit, 2 drivers swapped
     after 47 swaps: setup 14.0 ps, hold 24.9 ps at SS and 4.5 ps at FF, 0 nets over the slew limit
 
-43 cells went from RVT to LVT and 4 from LVT to SLVT. Sign-off read the same figures: setup +13.975 ps, hold +4.51 ps at FF, and no pin over the slew limit. The stage's figures before the swaps equal sign-off's figures for the release (-3.12 ps, +4.51 ps), so its extraction and sign-off's agree on this layout.
+43 cells went from RVT to LVT and 4 from LVT to SLVT. One of the slew drivers is a scan flop, ``hd_data[464]_reg``, which went to LVT. Sign-off read the same figures: setup +13.975 ps, hold +4.51 ps at FF, and no pin over the slew limit. The stage's figures before the swaps equal sign-off's figures for the release (-3.12 ps, +4.51 ps), so its extraction and sign-off's agree on this layout.
 
 Edge strips at the top
 ----------------------
@@ -47,9 +47,9 @@ The release's own clock check found 445 register pairs across the partition port
 - one spine leaf could hold registers whose partition partners sat up to 42 ps apart inside the partition, and 24 of 244 port leaves had no time that met all of them;
 - the ECO's pads stopped short of their targets, by a median of 15 ps, because they were counted rounding down and group by group, and later groups' pads moved earlier leaves through the shared nets.
 
-No register was beyond help: the widest spread of any one register's partners was 26.9 ps at SS. The top's tree now feeds the four taps through a branch of BUFx24s from a trunk stop midway between the pin rows, splits a spine leaf whose registers' partners spread more than 10 ps, and pads every leaf towards the middle of its own partners, at the tree and in the ECO, counting all leaves together to the nearest pad (specification, Clocking). At the tree stage the four pins came within 1.1 ps of each other (375.1 to 376.0 ps, against 384.4 to 391.0), the leaves grew from 586 to 782 and the tree's pads from 364 to 1,379.
+No register was beyond help: the widest spread of any one register's partners was 26.9 ps at SS. The top's tree now feeds the four taps through a branch of BUFx24s from a trunk stop midway between the pin rows, splits a spine leaf whose registers' partners spread more than 10 ps, and pads every leaf towards the middle of its own partners, at the tree and in the ECO, counting all leaves together to the nearest pad (specification, Clocking). At the tree stage the four pins came within 1.1 ps of each other (375.1 to 376.0 ps, against 384.4 to 391.0), the leaves grew from 586 to 782 and the tree's pads from 364 to 1,379. Routed, the pins spread again, to 359.4 and 360.9 ps in the north and 372.2 and 373.5 ps in the south (the ECO's reading, late at SS), against 359.5 to 385.2 ps in ``top-strips``.
 
-This ran as ``top-branch`` from the top's tree stage, in a build folder of its own, on the views of ``part-vt``. The ECO's script and its procedure file changed as well, so make would have run the partition's ECO again too. It was held back with ``make -o build/se_channel/eco.odb``, since the partition's ECO does not balance leaves and its code path is unchanged. A clean build runs it again. The flow is that of ``f7e42ae``, which adds only a sort to the vt stage's printed worst slack.
+This ran as ``top-branch`` from the top's tree stage, in a build folder of its own, on the views of ``part-vt``. The ECO's script and its procedure file changed as well, so make would have run the partition's ECO again too. It was held back with ``make -o build/se_channel/eco.odb``, since the partition's ECO does not balance leaves and its code path is unchanged. A clean build runs it again. The flow is that of ``f7e42ae`` except the vt stage's script, which was that of ``58bad26``. That script took the worst slack that it prints from the first path group, which at the top is the reset input's recovery check, so its log reads "setup 686.8 ps". ``f7e42ae`` sorts by slack; the swaps it chooses are the same.
 
 Results
 -------
@@ -89,10 +89,22 @@ Results
      - 56.7 / 46.7 / 43.0
      - 54.2 / 42.1 / 38.3
      - 35.6 / 42.0 / 44.0
-   * - top hold buffers
+   * - top hold buffers inserted (flow logs)
      - 1,164
      - 1,225
      - 3,111
+   * - top delay cells in the layout
+     - 2,576
+     - not counted
+     - 3,174
+   * - top clock pads / leaf copies in the layout
+     - 1,162 / 0
+     - not counted
+     - 2,096 / 196
+   * - top clock power at TT (mW)
+     - 4.5
+     - not counted
+     - 6.2
    * - top cells / power at TT
      - 40,571 / 382.8 mW
      - 40,301 / 382.4 mW
@@ -102,6 +114,8 @@ Results
      - PASS / FAIL
      - PASS / PASS
 
+The top's setup now rests on the vt stage. The ECO's route left -13.2 ps at SS (``l2_ret_tag[6]`` to ``ret_valid[1]_reg``) and -5.7 ps on two more paths, and 33 swaps brought it to +10.1 ps with hold unchanged at +6.2 ps at FF. Twelve of them took HB4xp67 hold buffers on the L2 input paths from RVT to LVT.
+
 With ``top-branch`` both levels give SIGNOFF PASS, with 27 and 28 checks passed. The partition's judgment is that of ``part-vt``, whose layout ``top-branch`` merges unchanged.
 
 What is still open
@@ -109,4 +123,4 @@ What is still open
 
 The clock check now fails at the other corners. Every leaf is balanced at SS, and at TT and FF the spine registers come early against their partners, by up to 42 ps at FF (``u_xbar.cross1[270]_reg`` at 346.7 ps against ``u_ch2/hd_data[270]_reg`` at 388.7 ps). The spine's clock path and the partition's scale differently from SS to FF, and this run does not balance at more than one corner. The release balanced worse at SS, so its errors at TT and FF happened to be small.
 
-The hold buffers grew from 1,164 to 3,111, most of them (2,259) repaired at the tree stage after the leaf pads moved the spine's registers. The top's own checks otherwise pass: scan shift through all 32 chains, the floorplan and scan rules, the gate-level latencies (read 7 and pass-through 3 cycles) and flat timing. The partition's own checks passed in ``part-vt``.
+The hold buffers that repair inserted grew from 1,164 to 3,111, most of them (2,259) at the tree stage after the leaf pads moved the spine's registers. In the layout the delay cells grew from 2,576 to 3,174, the clock pads from 1,162 to 2,096, and the top's clock power from 4.5 to 6.2 mW at TT. The top's own checks otherwise pass: scan shift through all 32 chains, the floorplan and scan rules, the gate-level latencies (read 7 and pass-through 3 cycles) and flat timing. The partition's own checks passed in ``part-vt``.
