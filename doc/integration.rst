@@ -3,7 +3,7 @@ Capuchin-SE integration notes
 
 Capuchin-SE is delivered to the SoC as one hard block, ``capuchin_se``, placed between L2 and its DSP core. L2 and the incoming fill bus meet it on the north edge. The core, the load-store unit and the outgoing fill bus meet it on the south edge. Inside, four hardened partitions ``se_channel`` sit around a spine of top-level logic, and the SoC sees none of that structure. The ports and their behaviour are specified in the interface document, and the rules below are the ones that the SoC, L2 and the load-store unit must keep.
 
-Every figure names the run that gave it. The current layout is that of runs ``part-vt`` and ``top-branch`` (runs record "Vt swap and edge strips"): the partition from the release databases with the vt stage added, and the top from its tree stage with the branch-fed partition pins. Sign-off gives SIGNOFF PASS at both levels there. The design is still not signed off, because the project's own clock check fails across the partition ports at TT and FF and the IR drop summed across the levels is not measured. Where a figure is older, the section names its run.
+Every figure names the run that gave it. The current layout is that of runs ``part-vt`` and ``top-branch`` (runs record "Vt swap and edge strips"): the partition from the release databases with the vt stage added, and the top from its tree stage with the branch-fed partition pins. Sign-off gives SIGNOFF PASS at both levels there. The design is still not signed off, because the project's own clock check fails across the partition ports, mostly at TT and FF, and the IR drop summed across the levels is not measured. Where a figure is older, the section names its run.
 
 Outline and pins
 ----------------

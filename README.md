@@ -6,7 +6,7 @@ Capuchin-SE is the stream buffer beside one VLIW DSP core of a 5G baseband SoC. 
 
 The picture shows the routed top level (left), with the four partitions as blocks around the spine, and the routed partition (right) with its twelve register files along the north and south edges, from runs `top-branch` and `part-vt`. Green is cell density, fill left out.
 
-The design is **not signed off**. `signoff` gives SIGNOFF PASS at both levels on the current layout (runs `part-vt` and `top-branch`, runs record "Vt swap and edge strips"), but two of the project's own checks do not pass: the top's clock check finds register pairs across the partition ports more than 30 ps apart at TT and FF, and the IR drop summed across the two levels is not measured. Both stand in `signoff/pending` with their figures and causes, with two surviving mutants. Figures that rest on the register files' typical-only model are estimates.
+The design is **not signed off**. `signoff` gives SIGNOFF PASS at both levels on the current layout (runs `part-vt` and `top-branch`, runs record "Vt swap and edge strips"), but two of the project's own checks do not pass: the top's clock check finds register pairs across the partition ports more than 30 ps apart (2 at SS, 483 at TT and 2,247 at FF), and the IR drop summed across the two levels is not measured. Both stand in `signoff/pending` with their figures and causes, with two surviving mutants. Figures that rest on the register files' typical-only model are estimates.
 
 ## Targets and results
 
