@@ -49,7 +49,7 @@ The release's own clock check found 445 register pairs across the partition port
 
 No register was beyond help: the widest spread of any one register's partners was 26.9 ps at SS. The top's tree now feeds the four taps through a branch of BUFx24s from a trunk stop midway between the pin rows, splits a spine leaf whose registers' partners spread more than 10 ps, and pads every leaf towards the middle of its own partners, at the tree and in the ECO, counting all leaves together to the nearest pad (specification, Clocking). At the tree stage the four pins came within 1.1 ps of each other (375.1 to 376.0 ps, against 384.4 to 391.0), the leaves grew from 586 to 782 and the tree's pads from 364 to 1,379. Routed, the pins spread again, to 359.4 and 360.9 ps in the north and 372.2 and 373.5 ps in the south (the ECO's reading, late at SS), against 359.5 to 385.2 ps in ``top-strips``.
 
-This ran as ``top-branch`` from the top's tree stage, in a build folder of its own, on the views of ``part-vt``. The ECO's script and its procedure file changed as well, so make would have run the partition's ECO again too. It was held back with ``make -o build/se_channel/eco.odb``, since the partition's ECO does not balance leaves and its code path is unchanged. A clean build runs it again. The flow is that of ``f7e42ae`` except the vt stage's script, which was that of ``58bad26``. That script took the worst slack that it prints from the first path group, which at the top is the reset input's recovery check, so its log reads "setup 686.8 ps". ``f7e42ae`` sorts by slack; the swaps it chooses are the same.
+This ran as ``top-branch`` from the top's tree stage, in a build folder of its own, on the views of ``part-vt``. The ECO's script and its procedure file changed as well, so make would have run the partition's ECO again too. It was held back with ``make -o build/se_channel/eco.odb``, since the partition's ECO does not balance leaves and its code path is unchanged. A clean build runs it again. We did so afterwards, in a build of its own from the detailed route of ``part-vt`` with the flow of ``87c6e6d`` at 8 threads: the partition's ECO and vt databases came out byte for byte the same as those of ``part-vt``, and so did the swap list. The flow is that of ``f7e42ae`` except the vt stage's script, which was that of ``58bad26``. That script took the worst slack that it prints from the first path group, which at the top is the reset input's recovery check, so its log reads "setup 686.8 ps". ``f7e42ae`` sorts by slack; the swaps it chooses are the same.
 
 Results
 -------

@@ -1,9 +1,9 @@
 #!/bin/bash
 # Usage: tests/cases/mutant_proofs.sh
 # Proofs for the surviving mutants of the top's sign-off that no legal stimulus
-# can tell from the design. Each proof also runs once on a case that it must
-# reject. Exits non-zero unless every proof and every rejection comes out as
-# expected.
+# can tell from the design. Each proof also runs on one or two cases that it
+# must reject. Exits non-zero unless every proof and every rejection comes out
+# as expected.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -76,6 +76,29 @@ for task in prove control; do
     [[ $result == "DONE (FAIL" ]] && grep -q 'returned FAIL' "$out/reset_return_$task.log" \
       && echo "return valid in reset, control: counterexample found, as expected" \
       || fail "return-valid control: ${result:-no verdict}"
+  fi
+done
+
+# HEAD DISTANCE OF A POP
+# The two survivors in the wrapping release of se_chctl.v line 309 change the
+# design only when one pop moves the ring head by 16 or more slots. The proof
+# shows, by k-induction on a partition whose inputs are free apart from the
+# scan rule, that a pop moves the head by at most two slots and that the
+# released bits of slots 14 and 24 equal both mutants' in every state after
+# reset. The controls tighten the bound to one slot and drop the scan rule,
+# and each must give a counterexample. They run on Yices, which finds them in
+# seconds, and a false pass there fails this script.
+for task in prove control_bound control_scan; do
+  (cd tests/cases && sby -f -d "$out/release_head_$task" release_head.sby "$task") > "$out/release_head_$task.log" 2>&1
+  result=$(grep -oE 'DONE \((PASS|FAIL|ERROR|UNKNOWN|TIMEOUT)' "$out/release_head_$task.log" | tail -1)
+  if [[ $task == prove ]]; then
+    [[ $result == "DONE (PASS" ]] && grep -q 'returned pass for induction' "$out/release_head_$task.log" \
+      && grep -q 'successful proof by k-induction' "$out/release_head_$task.log" \
+      && echo "release head distance: proved (smtbmc z3, k-induction)" || fail "release-head proof: ${result:-no verdict}"
+  else
+    [[ $result == "DONE (FAIL" ]] && grep -q 'returned FAIL' "$out/release_head_$task.log" \
+      && echo "release head distance, $task: counterexample found, as expected" \
+      || fail "release-head $task: ${result:-no verdict}"
   fi
 done
 

@@ -6,7 +6,7 @@ Capuchin-SE is the stream buffer beside one VLIW DSP core of a 5G baseband SoC. 
 
 The picture shows the routed top level (left), with the four partitions as blocks around the spine, and the routed partition (right) with its twelve register files along the north and south edges, from runs `top-branch` and `part-vt`. Green is cell density, fill left out.
 
-The design is **not signed off**. `signoff` gives SIGNOFF PASS at both levels on the current layout (runs `part-vt` and `top-branch`, runs record "Vt swap and edge strips"), but two of the project's own checks do not pass: the top's clock check finds register pairs across the partition ports more than 30 ps apart (2 at SS, 483 at TT and 2,247 at FF), and the IR drop summed across the two levels is not measured. Both stand in `signoff/pending` with their figures and causes, with two surviving mutants. Figures that rest on the register files' typical-only model are estimates.
+The design is **not signed off**. `signoff` gives SIGNOFF PASS at both levels on the current layout (runs `part-vt` and `top-branch`, runs record "Vt swap and edge strips"), but two of the project's own checks do not pass: the top's clock check finds register pairs across the partition ports more than 30 ps apart (2 at SS, 483 at TT and 2,247 at FF), and the IR drop summed across the two levels is not measured. Both stand in `signoff/pending` with their figures and causes. Figures that rest on the register files' typical-only model are estimates.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Every figure below is from runs `part-vt` (partition) and `top-branch` (top), wi
 | Stream read latency | at most 7 cycles | 7 on the RTL bench and on the routed netlists of both levels (400 reads) | signoff bench, make gate-latency |
 | Pass-through latency | at most 4 cycles | 3 on the RTL bench and on the routed netlists (250 beats) | signoff bench, make gate-latency |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control logic | partition 100% and 100%; top 86.7% of 30 and 100% in control; two survivors stay listed (the test notes in `tests`) | signoff mutants |
+| Mutants | 85% of 30, 70% of 20 in control logic | partition 100% and 100%; top 86.7% of 30 and 100% in control; the four survivors are proved equivalent (the test notes in `tests`) | signoff mutants, make mutant-proofs |
 | Scan chains | at most 1,600 flops | 1,095 to 1,096 partition, 1,293 to 1,295 top; every chain of both routed netlists shifts in simulation | make scan-sim |
 | Sign-off | `signoff` gives SIGNOFF PASS at every level | SIGNOFF PASS at both levels (27 and 28 checks); own clock check and IR across levels open, see `signoff/pending` | signoff |
 
