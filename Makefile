@@ -293,6 +293,27 @@ checks-selftest:
 	NUM_THREADS=$(CHECK_THREADS) tests/checks/selftest.sh $(PARTITION) $(SIGNOFF_OUT)/$(PARTITION) \
 	  $(TOP) $(SIGNOFF_OUT)/$(TOP) $(BUILD_DIR)/$(PARTITION)/finish.odb $(CHECKS_DIR)/selftest
 
+# STATIC IR DROP ACROSS THE LEVELS
+# Each partition fed only at the top's M5-to-M8 stacks, and the top drawing
+# each partition's current at those stacks, against the levels' shares added
+ir-levels:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_PARTITION=$(PARTITION) CHECK_TOP=$(TOP) CHECK_OUT=$(SIGNOFF_OUT) CHECK_WORK=$(CHECKS_DIR)/ir_levels \
+	  CHECK_PARTITION_DB=$(BUILD_DIR)/$(PARTITION)/finish.odb CHECK_TOP_DB=$(BUILD_DIR)/$(TOP)/finish.odb \
+	  NUM_THREADS=4 $(OPENROAD) scripts/ir_levels.tcl > $(CHECKS_DIR)/ir_levels.log 2>&1; status=$$?; \
+	sed -n '/^instance/,$$p' $(CHECKS_DIR)/ir_levels.log; \
+	if [ $$status -ne 0 ]; then \
+	  grep -q '^instance' $(CHECKS_DIR)/ir_levels.log || grep '^FAIL' $(CHECKS_DIR)/ir_levels.log | head -5; \
+	  echo "FAIL ir_levels, see $(CHECKS_DIR)/ir_levels.log"; \
+	fi; exit $$status
+
+# The check must fail without the top's activity, on a top with no stacks
+# over the partitions and on one with a stack row in four.
+ir-levels-selftest:
+	NUM_THREADS=4 tests/checks/ir_levels_selftest.sh $(PARTITION) $(TOP) $(SIGNOFF_OUT) \
+	  $(BUILD_DIR)/$(PARTITION)/finish.odb $(BUILD_DIR)/$(TOP)/finish.odb $(CHECKS_DIR)/ir_levels_selftest
+.PHONY: ir-levels ir-levels-selftest
+
 # PORT TIMING
 # The worst slack of each interface of the top, as the integration notes
 # table it, from the top's sign-off reports.
@@ -339,7 +360,7 @@ SIGNOFF_FLAGS ?=
 CHECKS_layout-$(PARTITION) := check-floorplan-$(PARTITION) scan-sim-$(PARTITION) cell-mix-$(PARTITION)
 CHECKS_layout-$(TOP) := check-floorplan-$(TOP) scan-sim-$(TOP) cell-mix-$(TOP) gate-latency
 CHECKS_$(PARTITION) := clock-check-$(PARTITION)
-CHECKS_$(TOP) := clock-check-$(TOP) flat-timing port-timing
+CHECKS_$(TOP) := clock-check-$(TOP) flat-timing port-timing ir-levels
 CHECKS_rtl := xreset mutant-proofs
 CHECK_GROUPS := layout-$(PARTITION) layout-$(TOP) $(PARTITION) $(TOP) rtl
 
