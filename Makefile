@@ -57,8 +57,8 @@ SETTINGS_cts := macro_libs regfile_master setup_margin hold_margin partition_lea
 SETTINGS_groute := macro_libs setup_margin hold_margin min_route_layer min_clock_layer max_route_layer
 SETTINGS_droute := min_route_layer min_clock_layer max_route_layer
 SETTINGS_eco := macro_libs eco_setup_margin eco_hold_margin eco_slew_margin eco_wire_cap_scale eco_leaf_balance \
-  min_route_layer min_clock_layer max_route_layer
-SETTINGS_vt := macro_libs vt_setup_margin vt_hold_margin vt_rounds
+  eco_leaf_corners eco_leaf_offset min_route_layer min_clock_layer max_route_layer
+SETTINGS_vt := macro_libs vt_setup_margin vt_hold_margin vt_rounds vt_clock_trim vt_clock_slew
 SETTINGS_finish := macro_libs
 SETTINGS_abstract := macro_libs
 
@@ -125,7 +125,7 @@ $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.sig
 $$($(1)_dir)/vt.sig: $$($(1)_dir)/eco.odb $$(VIEWS_$(1)) FORCE
 	@mkdir -p $$($(1)_dir) && $$(call settings,$(1),vt)
 	@flow/lib/stamp.sh $$@ $$< $$(VIEWS_$(1)) $$($(1)_setup) flow/lib/vt_swap.tcl flow/lib/vt_apply.tcl flow/lib/clock_tree.tcl \
-	  $$($(1)_dir)/vt.settings
+	  flow/lib/clock_ports.tcl $$($(1)_dir)/vt.settings
 $$($(1)_dir)/vt.odb: $$($(1)_dir)/vt.sig
 	$$(call run_stage,$(1),vt_choose,$(OPENROAD) flow/lib/vt_swap.tcl)
 	$$(call run_stage,$(1),vt_apply,$(OPENROAD) flow/lib/vt_apply.tcl)

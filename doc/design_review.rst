@@ -339,43 +339,108 @@ The vt stage, the closed edge strips and the top's new tree (branch-fed partitio
      - Severity
      - Fix
      - Covered by
-   * - C1
+   * - V1
      - Leaves are balanced at SS only. The spine's delay is built from BUFx4 and BUFx2 pads, which lose about 48% of their delay from SS to FF, while the partition's registers lose about 42%, so a pair matched at SS has the spine side about 21 ps early at FF. ``u_xbar.cross1[270]_reg`` and ``u_ch2/hd_data[270]_reg`` are 42.0 ps apart at FF, and 2,247 pairs are over 30 ps (56 in the release).
      - serious
      - Not taken yet. The partition's abstract would write its port-register arrival at FF as well, and each leaf would aim where its SS and FF errors come out equal and opposite, or the spine's delay would be built from stages that scale like the partition's tree.
      - Listed as ``clock-check-capuchin_se`` in the pending list; the own clock check of ``top-branch``
-   * - C2
+   * - V2
      - The partition's abstract writes no register arrival behind ``scan_in``, so a chain-end spine flop aims at the common target. Both pairs over 30 ps at SS are at ``scan_in[3]`` (``op1_data[164]_reg`` against ``u_ch2/hd_data[277]_reg``, 35.6 ps), and so is the worst pair at FF.
      - serious
      - Not taken yet. The abstract would write the ``scan_in`` registers' arrival too. Shift timing meets, so only the boundary rule is hit.
      - The own clock check of ``top-branch``
-   * - C3
+   * - V3
      - The vt stage of ``top-branch`` ran the script of ``58bad26``, whose printed worst slack came from the reset input's path group (686.8 ps), while the top's ECO route had left -13.2 ps of setup that the stage's swaps closed. The record named ``f7e42ae`` for the whole flow and did not say that the top's setup rests on the stage.
      - minor
      - Record corrected with the before and after figures. The printed worst slack is sorted across path groups since ``f7e42ae``.
      - Runs record "Vt swap and edge strips"
-   * - C4
+   * - V4
      - The slew round swaps registers too (``hd_data[464]_reg`` to LVT in ``part-vt``), which the record's wording excluded.
      - minor
      - Record corrected. A register's driver swap is kept, since the flavours share their layout and the flop's timing is re-read in every check.
      - Sign-off's slack of ``part-vt``
-   * - C5
+   * - V5
      - Routed, the branch-fed partition pins spread 14.1 ps (359.4 to 373.5 ps at SS), against 1.1 ps at the tree stage.
      - minor
      - Not taken yet. The ECO could pad the early taps on the routed arrival.
      - The own clock check of ``top-branch``
-   * - C6
+   * - V6
      - ``repair_design`` put SLVT ``BUFx3`` repeaters on the top's clock trunk again (``wire17239`` on the branch stop's net), where the tree is built from RVT buffers, and the trunk net then drives three loads where the comment says two.
      - minor
      - Not taken, as B10. The SLVT share stays far under its limit.
      - The own cell-mix check of ``top-branch``
-   * - C7
+   * - V7
      - The record counted hold buffers from the repair's log lines (1,164 to 3,111) and left out the clock's cost: 2,096 clock pads against 1,162, 196 leaf copies, and 6.2 mW of clock power against 4.5 mW at TT.
      - minor
      - Record completed with the layout's counts and the clock power.
      - Runs record "Vt swap and edge strips"
-   * - C8
+   * - V8
      - The leaf balance stops after four rounds, and the pads of the last round (4 at the tree, 3 in the ECO) are not measured again.
      - minor
      - Not taken. The effect is a few picoseconds on a handful of leaves.
      - The own clock check of ``top-branch``
+
+
+Review of the spine trees on the branch
+---------------------------------------
+
+The spine's trees on the partition branch, the ECO's balance at SS and FF and the per-corner register arrival of the views (specification, Clocking) were checked by a reviewer who had no part in them, against the requirements, the scripts and the records of ``top-branch``, by reading and hand calculation. No flow or sign-off run was made for the review, and no routed result of the change existed then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The change's own estimate, corrected by its error against ``top-branch``, puts the worst pair across the ports near 40, 31 and 26 ps at SS, TT and FF. Spine registers that meet all four partitions carry the north and south pin difference in their window, whole ``BUFx2`` pads leave up to 12 ps at SS, and the ECO's route, which draws every clock wire again, moved pairs by up to 23 ps.
+     - serious
+     - The ECO evens out the partition pins on the routed wires before it pads the leaves, and the vt stage trims pins and leaves again after the ECO's route, by Vt swaps that need no new wire. The ECO aims 8 ps late, since the trim can only bring leaves in.
+     - The own clock check of ``top-shared`` and ``top-rows``
+   * - T2
+     - A spine tree moved up the branch leaves the repeaters of its old feed driving nothing, and its new feed of up to 90 um gets none.
+     - serious
+     - Clock buffers that drive nothing are removed after the moves, and the clock nets get repeaters again (two repeaters and two taps removed, one repeater added in ``top-shared``).
+     - The tree stage's log of ``top-shared``
+   * - T3
+     - The moves hang taps on the southern row's nets only, which made the southern partition pins 3.5 ps later at the tree stage. Trees join the nearest row, not the nearest point of the branch.
+     - minor
+     - The pins are evened out on the routed wires in the ECO and in the vt stage (T1). The choice of feed is unchanged.
+     - The ECO's and the vt stage's logs of ``top-rows``
+   * - T4
+     - Pads aimed at FF push SS late. Replayed on ``top-branch``, 32 pairs came over 30 ps at SS against 2, and the spine's partner window is about twice as wide at SS as at FF.
+     - minor
+     - The vt stage's trim brings late leaves in at both corners. The window's width is not weighted.
+     - The own clock check at SS and FF
+   * - T5
+     - The ECO and the views aim with late arrivals, while the clock check judges the middle of early and late arrival, about 4 ps apart on the worst pairs.
+     - minor
+     - Not taken. Both sides of a pair carry the same derate, so the two measures order the pairs alike.
+     - The own clock check
+   * - T6
+     - TT has no target, and the fit that excuses it covers stages from the 1st to the 99th percentile, not every stage.
+     - minor
+     - The specification states what the fit covers. TT is judged by the own clock check.
+     - The own clock check at TT
+   * - T7
+     - The per-corner arrival file names no database, the TT and FF sessions write their views before checking the file, and the TT lines are read by nothing.
+     - minor
+     - Not taken. make writes all three corners in one rule from one database, and the guard stops a second FF session. The TT lines are kept for the record.
+     - The abstract's logs
+   * - T8
+     - Aiming a spine register at its scan partner moves its whole leaf of port registers by up to 36 ps, within the 5% port rule but using most of it. The partitions' scan outputs go to top-level ports, so the text's "into and out of" was wrong.
+     - minor
+     - Text corrected. The port-register spread is checked by sign-off at every port.
+     - Sign-off's port skew of the top
+   * - T9
+     - Several sentences of the Clocking section said more than the scripts do (equal wire lengths after routing, the tree that moves, repeaters on every long clock wire, leaves that keep their time).
+     - minor
+     - Text corrected.
+     - This review
+   * - T10
+     - Comments cited a build folder and study trials that no run record holds.
+     - minor
+     - Comments now cite ``top-branch`` and ``top-shared``.
+     - This review

@@ -263,14 +263,19 @@ Balance
   Leaves differ by wire and load, by up to 70 ps at SS. Each leaf driver gets BUFx2 pads ahead of it towards a target at the 90th percentile of the leaves' mean arrivals, counted so that no leaf passes the target. A few far leaves therefore stay up to about 15 ps late instead of setting the insertion delay for all.
 
 Top tree
-  A BUFx24 inside the die at the clock pin starts a trunk of BUFx24s up the spine's centre line, at most 80 um apart, with a stop midway between the two rows of partition clock pins and one in the north bar. Each trunk buffer drives only the next one and a second BUFx24 beside it, which serves the stop. From the middle stop a branch of BUFx24s runs up and down the centre line, at most 60 um apart, to each row of partition pins, so the northern and southern pins see the same cells and wire lengths. Each partition's clock pin has a BUFx16f tap beside it, fed from the branch at its row. Fed instead from stops at their own heights and evened by pads on estimated wires, the southern pins came 22 ps after the northern ones once routed, which alone took up most of the 30 ps across the boundary (release 1.0, SS).
+  A BUFx24 inside the die at the clock pin starts a trunk of BUFx24s up the spine's centre line, at most 80 um apart, which ends at a stop midway between the two rows of partition clock pins. From that stop a branch of BUFx24s runs up and down the centre line, at most 60 um apart, to each row of partition pins, so the northern and southern pins see the same cells and, before routing, the same wire lengths. Each partition's clock pin has a BUFx16f tap beside it, fed from the branch at its row. Fed instead from stops at their own heights and evened by pads on estimated wires, the southern pins came 22 ps after the northern ones once routed, which alone took up most of the 30 ps across the boundary (release 1.0, SS).
 
-  The spine's leaf drivers are built as in the partition, and a driver whose registers meet partition registers more than 10 ps apart inside the partition (late arrival at SS from the partition's clock pin) is then split by that arrival, because one leaf time could not suit registers whose partners were up to 42 ps apart. The leaves join the stop nearest to them, and each stop's leaves get a tree of their own with spans of 40, 80 and 100 um per level, since a stop's registers can spread over a bar or a channel across the die. Clock wires over 60 um get repeaters. Each tree is fed from its stop through a chain of BUFx4s, which delays the spine registers to the arrival at the partition pins plus the partition's register arrival, less 25 ps. Each leaf is then padded towards a target of its own: midway between the earliest and the latest partition register that its registers meet within eight cells of logic, less 25 ps, or the common target for a leaf that meets none. The register arrival is the late arrival at the partition's register clock pins from its clock pin, which the partition's abstract measures on extracted wires, over all registers and port by port.
+  The spine's trees hang from the branch too. Each row of partition pins has a second BUFx16f tap on the branch for the spine, so that the spine registers and the partition registers share the trunk's and the branch's wires. Hung from trunk stops of their own (run ``top-branch``), the spine registers met the partition registers at SS but came up to 42 ps early at FF, because the partition's path holds that wire, whose delay hardly changes with the corner, and the spine's path held buffers and pads instead.
+
+  The spine's leaf drivers are built as in the partition, and a driver whose registers meet partition registers more than 10 ps apart inside the partition (late arrival at SS from the partition's clock pin) is then split by that arrival, because one leaf time could not suit registers whose partners were up to 42 ps apart. The spine is cut into spans of at most 80 um, from the clock pin to the branch stop and from there to the north bar, and the leaves of each span get a tree of their own with spans of 40, 80 and 100 um per level, since a span's registers can spread over a bar or a channel across the die. Each tree is fed from the spine tap of the row nearest to it. A tree whose 90th percentile leaf is already later than the target at its tap is moved up the branch towards the trunk, one buffer at a time, with a BUFx16f of its own. The trees over the south bar, which spans the die's width, and at the branch stop, which is fed from a row 75 um away, are moved so. Repeaters left without loads by a move are removed, and clock wires over 60 um then get repeaters. Each tree is then fed through a chain of BUFx4s, which delays the spine registers to the arrival at the partition pins plus the partition's register arrival, less 25 ps. Each leaf is then padded towards a target of its own: midway between the earliest and the latest partition register that its registers meet within eight cells of logic, less 25 ps, or the common target for a leaf that meets none. Scan paths count as logic here, so the spine register that feeds a partition's scan input is aimed at the partition's first register on that chain too. The partitions' scan outputs go straight to top-level ports. The register arrival is the late arrival at the partition's register clock pins from its clock pin, which the partition's abstract measures on extracted wires at SS, TT and FF, over all registers and port by port.
 
 Leaf balance after routing
-  Estimated wires put the top's leaves within 31 ps of each other, while the routed spine registers spread from 624 to 708 ps (late arrivals at SS, run ``top-eco-2``): the early leaves came in up to 50 ps earlier than estimated, the late ones about as estimated. The ECO therefore pads the spine's leaf drivers once more on the extracted wires, with BUFx2 pads, towards the same per-leaf targets counted from the partition pins' routed arrival and without the early offset. Every round measures all leaves again, because a pad also moves its siblings, and counts to the nearest whole pad at the pad delay measured in the round before. The tree aims 25 ps early so that this step only has to add delay, and a leaf that is later than its target keeps its time. The clock nets are then routed again with every other net, so the routed figures differ from the ECO's by the variance of that route.
+  Estimated wires put the top's leaves within 31 ps of each other, while the routed spine registers spread from 624 to 708 ps (late arrivals at SS, run ``top-eco-2``): the early leaves came in up to 50 ps earlier than estimated, the late ones about as estimated. The ECO therefore pads the spine's leaf drivers once more on the extracted wires, with BUFx2 pads, towards the same per-leaf targets counted from the partition pins' routed arrival and without the early offset. The targets are taken at SS and at FF, and each leaf gets the whole number of pads that brings the worse of its two errors nearest to zero. TT gets no target of its own, since the TT delay of a clock stage lies within 2% of 0.39 times its SS delay plus 0.59 times its FF delay, for cells and wires alike (stages over 3 ps from the 1st to the 99th percentile, run ``top-branch``). A leaf's TT error therefore follows its SS and FF errors and is judged by the clock check. Every round measures all leaves again, because a pad also moves its siblings, and counts pads at the delay measured in the round before at each corner. The tree aims 25 ps early so that this step only has to add delay, and a leaf that is later than its target at both corners keeps its time. The ECO aims 8 ps late, because the vt stage can bring a late leaf in without new wires but cannot delay an early one. The clock nets are then routed again with every other net, so the routed figures differ from the ECO's by the variance of that route.
 
-The insertion delay that this structure reaches follows from its stages. In the partition, the port, the root, three tree levels and the leaf driver cost 40 to 55 ps each at SS, about 300 ps to the earliest register, and the pads to the target add about 30 ps. Routed (run ``part-route-3``), the partition's registers see 283 to 337 ps at SS (mean 307 ps, skew 55 ps), 203 to 245 ps at TT and 155 to 193 ps at FF, against 411 to 465 ps at SS for the first partition route. At the top, the root, the trunk to the middle stop, the branch and the tap bring the partition pins to about 375 ps at SS on estimated wires and 359 to 374 ps routed (late arrival, run ``top-branch``), and the spine registers sit at that plus the partition's register arrival, 613 to 677 ps routed (the middle of early and late arrival, ``top-branch``), against 931 to 1,016 ps for the first top route. Half of the first figure would need two fewer stages in the partition and a shorter path from the top's clock pin to the partition pins, which are up to 300 um away.
+Clock trim
+  After the ECO's route, every clock wire is drawn again, and leaves moved by up to 23 ps against their partners (run ``top-branch``). The vt stage therefore measures every spine leaf again on extracted wires at SS and FF against the same targets, and takes a leaf that is still late one flavour faster, cell by cell along its own pads and its driver (RVT to LVT to SLVT), as far as brings the worse of its two errors nearest zero. The flavours share their layout, so no wire changes. A swap that takes hold at the leaf's registers under the vt stage's margin is taken back.
+
+The insertion delay that this structure reaches follows from its stages. In the partition, the port, the root, three tree levels and the leaf driver cost 40 to 55 ps each at SS, about 300 ps to the earliest register, and the pads to the target add about 30 ps. Routed (run ``part-route-3``), the partition's registers see 283 to 337 ps at SS (mean 307 ps, skew 55 ps), 203 to 245 ps at TT and 155 to 193 ps at FF, against 411 to 465 ps at SS for the first partition route. At the top, the root, the trunk to the middle stop, the branch and the tap bring the partition pins to 366 to 371 ps at SS on estimated wires and 356 to 364 ps routed (late arrival, run ``top-rows``), and the spine registers sit at that plus the partition's register arrival, 610 to 673 ps routed (the middle of early and late arrival, ``top-rows``), against 931 to 1,016 ps for the first top route. Half of the first figure would need two fewer stages in the partition and a shorter path from the top's clock pin to the partition pins, which are up to 300 um away.
 
 Registers on both sides of every partition boundary must meet within 30 ps, and port registers must stay within 5% of the period of their level's mean arrival. A script of ours measures skew, insertion delay and the clock-tree slew on the final layout at each corner and mode.
 

@@ -48,34 +48,18 @@ set clock_root [new_buffer $trunk_buffer clock_root $trunk_x [expr {[$pin_box yM
 
 # TRUNK
 # BUFx24s up the spine's centre line from the root, at most 80 um apart,
-# with a stop midway between the two rows of partition clock pins and one
-# in the north bar. A trunk buffer drives only the next one and a second
-# BUFx24 beside it, which serves the stop's trees, so that the trunk's
-# nets stay short of the slew limit without splitting.
+# to a stop midway between the two rows of partition clock pins. The
+# spine's trees hang from the branch below, so the trunk ends there.
 set rows [lsort -unique -integer [lmap iterm $partition_pins {lindex [pin_xy $iterm] 1}]]
 set branch_y [expr {([lindex $rows 0] + [lindex $rows end]) / 2}]
-set north_row [expr {[[$dbblock getCoreArea] yMax] - 5 * $dbu}]
-set stops {}
-set last_y [lindex [$clock_root getLocation] 1]
-foreach row [list $branch_y $north_row] {
-  set count [expr {int(ceil(double($row - $last_y) / (80 * $dbu)))}]
-  for {set index 1} {$index <= $count} {incr index} {
-    lappend stops [expr {$last_y + ($row - $last_y) * $index / $count}]
-  }
-  set last_y $row
-}
+set start_y [lindex [$clock_root getLocation] 1]
+set count [expr {int(ceil(double($branch_y - $start_y) / (80 * $dbu)))}]
 set trunk_net [output_net $clock_root]
-set trunk_at {}
-foreach y $stops {
-  set index [dict size $trunk_at]
-  set buffer [new_buffer $trunk_buffer clock_trunk_$index $trunk_x $y $trunk_net]
-  set trunk_net [output_net $buffer]
-  if {$y == $branch_y} {
-    set branch_net $trunk_net
-  }
-  set local [new_buffer $trunk_buffer clock_stop_$index [expr {$trunk_x + 2 * $dbu}] $y $trunk_net]
-  dict set trunk_at $y $local
+for {set index 1} {$index <= $count} {incr index} {
+  set y [expr {$start_y + ($branch_y - $start_y) * $index / $count}]
+  set trunk_net [output_net [new_buffer $trunk_buffer clock_trunk_[expr {$index - 1}] $trunk_x $y $trunk_net]]
 }
+set branch_net $trunk_net
 
 # PARTITION BRANCH
 # The partition pins are fed from the trunk at the branch stop, through
@@ -87,11 +71,14 @@ foreach y $stops {
 set branch [new_buffer $trunk_buffer clock_branch [expr {$trunk_x - 2 * $dbu}] $branch_y $branch_net]
 set steps [expr {max(1, int(ceil(double($branch_y - [lindex $rows 0]) / (60 * $dbu))))}]
 set row_net {}
+set row_path {}
 foreach row $rows {
   set net [output_net $branch]
+  dict set row_path $row [list $branch_net $net]
   for {set index 1} {$index <= $steps} {incr index} {
     set y [expr {$branch_y + ($row - $branch_y) * $index / $steps}]
     set net [output_net [new_buffer $trunk_buffer clock_row_[dict size $row_net]_$index $trunk_x $y $net]]
+    dict lappend row_path $row $net
   }
   dict set row_net $row $net
 }
@@ -108,30 +95,63 @@ foreach iterm $partition_pins {
   dict set taps [$tap findITerm A] $iterm
 }
 
+# SPINE TAPS
+# The spine's trees hang from the branch too, through a BUFx16f at each
+# row like the partition taps. Hung from trunk stops through BUFx4s, the
+# spine registers met the partition registers at SS but came 26 ps early
+# at FF (median pair, top-branch sign-off), because the partitions' path holds
+# the trunk's and the branch's wires, whose delay hardly changes with the
+# corner.
+set spine_taps {}
+foreach row $rows {
+  dict set spine_taps $row [new_buffer $tap_buffer clock_tap_spine_[dict size $spine_taps] \
+    [expr {$trunk_x + 2 * $dbu}] $row [dict get $row_net $row]]
+}
+
 # SPINE TREES
-# Each spine leaf driver joins the trunk stop nearest to it, and each stop
-# gets a tree of its own, eight leaves to a BUFx12, eight of those to a
-# BUFx16f and four upwards to a BUFx24, down to one buffer. That buffer
-# is fed from its stop through a chain of BUFx4s, sized below, since the
-# spine registers must wait for the partitions' own insertion delay and
-# the offset of setup.tcl.
-set stop_loads {}
+# Each spine leaf driver joins the nearest of the heights that split the
+# spine into spans of at most 80 um from the root to the branch and from
+# the branch to the north bar, and each height gets a tree of its own,
+# eight leaves to a BUFx12, eight of those to a BUFx16f and four upwards
+# to a BUFx24, down to one buffer. That buffer is fed from the spine tap
+# of the row nearest to it through a chain of BUFx4s, sized below, since
+# the spine registers must wait for the partitions' own insertion delay
+# and the offset of setup.tcl.
+set north_row [expr {[[$dbblock getCoreArea] yMax] - 5 * $dbu}]
+set regions {}
+set last_y $start_y
+foreach row [list $branch_y $north_row] {
+  set count [expr {int(ceil(double($row - $last_y) / (80 * $dbu)))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend regions [expr {$last_y + ($row - $last_y) * $index / $count}]
+  }
+  set last_y $row
+}
+set region_loads {}
 dict for {leaf entry} $leaf_drivers {
   set input [lindex $entry 0]
   lassign [pin_xy $input] x y
-  set nearest [lindex $stops 0]
-  foreach stop $stops {
-    if {abs($stop - $y) < abs($nearest - $y)} {
-      set nearest $stop
+  set nearest [lindex $regions 0]
+  foreach region $regions {
+    if {abs($region - $y) < abs($nearest - $y)} {
+      set nearest $region
     }
   }
-  dict lappend stop_loads $nearest $input
+  dict lappend region_loads $nearest $input
 }
 set spine_tops {}
-dict for {stop loads} $stop_loads {
+dict for {region loads} $region_loads {
   set top [build_tree $loads $clock_net [list [list 8 $leaf_buffer 40.0] [list 8 BUFx16f_ASAP7_75t_R 80.0] [list 4 BUFx24_ASAP7_75t_R 100.0]] 1 clock_spine_[dict size $spine_tops]]
-  move_loads $top [output_net [dict get $trunk_at $stop]]
+  set top_y [lindex [pin_xy [lindex $top 0]] 1]
+  set row [lindex $rows 0]
+  foreach candidate $rows {
+    if {abs($candidate - $top_y) < abs($row - $top_y)} {
+      set row $candidate
+    }
+  }
+  move_loads $top [output_net [dict get $spine_taps $row]]
   dict set spine_tops $top [lmap input $loads {$input getInst}]
+  dict set spine_feed $top [concat [list [output_net [dict get $spine_taps $row]]] [lreverse [dict get $row_path $row]]]
 }
 if {[llength [loads_of $clock_net]] != 1} {
   error "clock loads left on [$clock_net getName] besides the root"
@@ -166,6 +186,68 @@ set target [expr {$partition_pin + $partition_insertion + $partition_leaf_offset
 puts [format "Partition clock pins: %s ps, target for spine registers %.1f ps" \
   [join [lmap time $pin_arrivals {format %.1f $time}] ", "] $target]
 set pin_arrival {}
+foreach {input iterm} $taps time $pin_arrivals {
+  dict set pin_arrival [[$iterm getInst] getName] $time
+}
+
+# SPINE FEED
+# A tree whose 90th percentile leaf is already past the target at its
+# spine tap moves up the branch, one buffer at a time, and at most to the
+# trunk. In top-shared the trees over the south bar, which spans the die's
+# width, and at the branch stop moved so. A moved tree gets a BUFx16f of
+# its own beside the buffer that it moves to, since a tree hung on a row's
+# net directly loads the row's partition pins with its whole first level.
+# The partition pins are measured again afterwards.
+set feed_taps [dict values $spine_taps]
+for {set round 0} {$round < 6} {incr round} {
+  set arrivals [leaf_arrivals $leaf_drivers]
+  set moved 0
+  dict for {top leaves} $spine_tops {
+    set times [lsort -real [lmap leaf $leaves {dict get $arrivals [lindex [dict get $leaf_drivers $leaf] 0]}]]
+    set time [lindex $times [expr {int(0.9 * [llength $times])}]]
+    set feed [dict get $spine_feed $top]
+    if {$time > $target && [llength $feed] > 1} {
+      set feed [lrange $feed 1 end]
+      set net [lindex $feed 0]
+      lassign [pin_xy [$net getFirstOutput]] x y
+      set tap [new_buffer $tap_buffer clock_tap_spine_[llength $feed_taps] [expr {$x + 2 * $dbu}] $y $net]
+      lappend feed_taps $tap
+      move_loads $top [output_net $tap]
+      dict set spine_feed $top $feed
+      puts [format "Spine feed round %d: tree %s, 90th percentile leaf %.1f ps, moved to %s" \
+        $round [[$top getInst] getName] $time [$net getName]]
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+
+# A moved tree leaves behind the repeaters that repair_clock_nets put on
+# its old feed, driving nothing, and they and any tap left without a tree
+# are removed. The new feeds get repeaters of their own.
+for {set removed 1} {$removed > 0} {} {
+  set removed 0
+  foreach inst [$dbblock getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [loads_of $net]] > 0 || [llength [$net getBTerms]] > 0} continue
+    puts "Clock buffer [$inst getName] drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
+detailed_placement
+estimate_parasitics -placement
+set pin_arrivals [lmap {input iterm} $taps {arrival $iterm}]
+set target [expr {[mean $pin_arrivals] + $partition_insertion + $partition_leaf_offset}]
+puts [format "Partition clock pins after the spine feed: %s ps, target for spine registers %.1f ps" \
+  [join [lmap time $pin_arrivals {format %.1f $time}] ", "] $target]
 foreach {input iterm} $taps time $pin_arrivals {
   dict set pin_arrival [[$iterm getInst] getName] $time
 }

@@ -56,10 +56,23 @@ set eco_wire_cap_scale 2.0
 set vt_setup_margin 10
 set vt_hold_margin 8
 set vt_rounds 5
+# The vt stage also trims the top's clock (vt_swap.tcl, CLOCK TRIM), with
+# clock nets held 5 ps under the SDC's clock-path slew limit.
+set vt_clock_trim 1
+set vt_clock_slew 55.0
 
 # The ECO pads the spine's clock leaves again on extracted wires, towards
-# the partitions' register arrival (eco.tcl, CLOCK LEAF BALANCE).
+# the partitions' register arrival (eco.tcl, CLOCK LEAF BALANCE), at SS
+# and FF together. TT gets no corner of its own, since a clock stage's TT
+# delay lies within 2% of 0.39 of its SS delay plus 0.59 of its FF delay,
+# for cells and wires alike (1st to 99th percentile, top-branch sign-off).
 set eco_leaf_balance 1
+set eco_leaf_corners {SS FF}
+# The ECO aims the leaves 8 ps late, because the vt stage can bring a late
+# leaf in without new wires but cannot delay an early one. In top-branch
+# the routed spine registers sat a median 6 ps early against their partners
+# at SS.
+set eco_leaf_offset 8.0
 
 # CLOCK
 # The spine's registers are balanced to the partitions' registers: the

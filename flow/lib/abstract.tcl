@@ -35,8 +35,9 @@ set_clock_latency -source 0 [all_clocks]
 
 # PORT REGISTERS
 # For every signal port, the registers within eight cells of logic: those
-# that an input reaches and those that drive an output. Clock and scan
-# ports are left out.
+# that an input reaches and those that drive an output. The clock and the
+# scan enable are left out. The scan ports stay in, since the top's tree
+# aims at the registers on both sides of a chain's crossing too.
 source flow/lib/clock_tree.tcl
 source flow/lib/clock_ports.tcl
 set dbblock [ord::get_db_block]
@@ -44,7 +45,7 @@ set port_cones {}
 foreach bterm [$dbblock getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  if {[$bterm getName] eq "clk" || [string match scan_* [$bterm getName]]} continue
+  if {[$bterm getName] in {clk scan_en}} continue
   set cone {}
   foreach iterm [cone_ends $net [expr {[$bterm getIoType] eq "INPUT"}] 8] {
     if {[is_register [$iterm getInst]]} {
@@ -60,47 +61,69 @@ foreach bterm [$dbblock getBTerms] {
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
-
-  # REGISTER CLOCK ARRIVAL
-  # Late arrival at SS from the clock pin, over every register and over the
-  # port registers alone: those that capture an input or launch an output.
-  # The top's tree and ECO balance its registers to these figures, so they
-  # are written only from a routed view with a built tree.
-  if {$stage in {droute eco finish}} {
-    proc clock_arrival {pin} {
-      set time [get_property $pin arrival_max_rise]
-      if {![string is double -strict $time] || abs($time) > 1e6} {
-        error "no clock arrival at [get_full_name $pin]"
-      }
-      return $time
-    }
-    set all_times [lmap pin [all_registers -clock_pins] {clock_arrival $pin}]
-    set arrival {}
-    dict for {port cone} $port_cones {
-      foreach inst $cone {
-        if {![dict exists $arrival [$inst getName]]} {
-          dict set arrival [$inst getName] [clock_arrival [lindex [get_pins "[$inst getName]/CLK"] 0]]
-        }
-      }
-    }
-    proc summary {label times} {
-      if {[llength $times] == 0} {
-        error "$label: no registers"
-      }
-      return [format "%s mean %.1f min %.1f max %.1f pins %d" $label [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
-    }
-    set port_lines {}
-    dict for {port cone} $port_cones {
-      set times [lmap inst $cone {dict get $arrival [$inst getName]}]
-      lappend port_lines [format "port %s mean %.1f registers %d" $port [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
-    }
-    set lines [list [summary register_clock_arrival_SS $all_times] \
-      [summary port_register_clock_arrival_SS [dict values $arrival]] {*}$port_lines]
-  } else {
-    set lines [list "no register clock arrival: the view is taken from $stage, before routing"]
-  }
-  set out [open $build/${design}_insertion.txt w]
-  puts $out [join $lines "\n"]
-  close $out
 }
+
+# REGISTER CLOCK ARRIVAL
+# Late arrival from the clock pin, over every register and over the port
+# registers alone: those that capture an input or launch an output. The
+# top's tree and ECO balance its registers to these figures, so they are
+# written only from a routed view with a built tree. SS writes the file and
+# the other corners add their lines, since the top's ECO aims each leaf at
+# SS and FF at once: balanced at SS alone, its registers sat up to 44 ps
+# from the partition registers at FF (top-branch sign-off).
+if {$stage in {droute eco finish}} {
+  proc clock_arrival {pin} {
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    return $time
+  }
+  set all_times [lmap pin [all_registers -clock_pins] {clock_arrival $pin}]
+  set arrival {}
+  dict for {port cone} $port_cones {
+    foreach inst $cone {
+      if {![dict exists $arrival [$inst getName]]} {
+        dict set arrival [$inst getName] [clock_arrival [lindex [get_pins "[$inst getName]/CLK"] 0]]
+      }
+    }
+  }
+  proc summary {label times} {
+    if {[llength $times] == 0} {
+      error "$label: no registers"
+    }
+    return [format "%s mean %.1f min %.1f max %.1f pins %d" $label [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+  set port_label [expr {$corner eq "SS" ? "port" : "port_$corner"}]
+  set port_lines {}
+  dict for {port cone} $port_cones {
+    set times [lmap inst $cone {dict get $arrival [$inst getName]}]
+    lappend port_lines [format "%s %s mean %.1f registers %d" $port_label $port [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+  }
+  set lines [list [summary register_clock_arrival_$corner $all_times] \
+    [summary port_register_clock_arrival_$corner [dict values $arrival]] {*}$port_lines]
+} elseif {$corner eq "SS"} {
+  set lines [list "no register clock arrival: the view is taken from $stage, before routing"]
+} else {
+  set lines {}
+}
+
+# A corner after SS appends to the file that SS wrote in this run, so a
+# file without SS figures, or with this corner's already, is stale.
+set insertion_file $build/${design}_insertion.txt
+if {$corner eq "SS"} {
+  set out [open $insertion_file w]
+} else {
+  set channel [open $insertion_file]
+  set text [read $channel]
+  close $channel
+  if {[llength $lines] > 0 && (![regexp -line {^register_clock_arrival_SS } $text] || [regexp -line "^register_clock_arrival_$corner " $text])} {
+    error "$insertion_file was not written by this run's SS view"
+  }
+  set out [open $insertion_file a]
+}
+if {[llength $lines] > 0} {
+  puts $out [join $lines "\n"]
+}
+close $out

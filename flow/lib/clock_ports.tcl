@@ -39,29 +39,44 @@ proc cone_ends {start forward levels {limit 500}} {
 
 # PARTITION FIGURES
 # Mean late arrival from a partition's clock pin at its port registers, and
-# at the registers behind each port, as its abstract wrote them.
-proc partition_port_register_arrival {file} {
+# at the registers behind each port, as its abstract wrote them for corner.
+proc partition_port_register_arrival {file {corner SS}} {
   set channel [open $file]
   set text [read $channel]
   close $channel
-  if {![regexp -line {^port_register_clock_arrival_SS mean (\S+) } $text -> mean] || ![string is double -strict $mean]} {
-    error "no port register clock arrival in $file"
+  if {![regexp -line "^port_register_clock_arrival_$corner mean (\\S+) " $text -> mean] || ![string is double -strict $mean]} {
+    error "no port register clock arrival at $corner in $file"
   }
   return $mean
 }
 
-proc partition_port_arrivals {file} {
+proc partition_port_arrivals {file {corner SS}} {
   set channel [open $file]
   set text [read $channel]
   close $channel
+  set label [expr {$corner eq "SS" ? "port" : "port_$corner"}]
   set ports {}
-  foreach {-> port mean} [regexp -all -inline -line {^port (\S+) mean (\S+) } $text] {
+  foreach {-> port mean} [regexp -all -inline -line "^$label (\\S+) mean (\\S+) " $text] {
     dict set ports $port $mean
   }
   if {[dict size $ports] == 0} {
-    error "no port arrivals in $file"
+    error "no port arrivals at $corner in $file"
   }
   return $ports
+}
+
+# The clock pins of the partition instances
+proc partition_clock_pins {master} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend pins [$inst findITerm clk]
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no partition clock pins"
+  }
+  return $pins
 }
 
 # PARTNER ARRIVALS
@@ -75,7 +90,7 @@ proc partner_arrivals {register port_arrival pin_arrival} {
   foreach iterm [$register getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[[$iterm getMTerm] getName] in {SI SE}} continue
+    if {[[$iterm getMTerm] getName] eq "SE"} continue
     foreach end [cone_ends $net [$iterm isOutputSignal] 8 200] {
       set block [$end getInst]
       set port [[$end getMTerm] getName]
@@ -227,4 +242,152 @@ proc balance_leaf_targets {leaves master targets default {estimate 1}} {
     }
   }
   puts "Pad buffers: $::pad_count"
+}
+
+# LEAVES AT SEVERAL CORNERS
+# As balance_leaf_targets, with targets and default given by corner. Each
+# leaf gets the whole number of pads that brings its farthest corner
+# nearest its target there. A pad's delay scales with the corner like the
+# spine's cells, but the partition registers' path holds wires that hardly
+# do, so a leaf balanced at SS alone came up to 44 ps early at FF
+# (top-branch sign-off). Pads are counted at the delay measured in the round
+# before, per corner, and start from the kit's BUFx2 with its input wire
+# (top-branch sign-off medians).
+proc balance_leaf_corners {leaves master targets defaults corners {estimate 1}} {
+  set pad_delay {SS 27.0 TT 18.5 FF 13.5}
+  set padded 0
+  for {set round 0} {$round < 4} {incr round} {
+    set arrivals {}
+    foreach corner $corners {
+      dict set arrivals $corner [leaf_arrivals $leaves [expr {$estimate && $corner eq [lindex $corners 0]}] $corner]
+    }
+    if {$padded > 0} {
+      foreach corner $corners {
+        set shift 0.0
+        dict for {iterm count} $pads_added {
+          set shift [expr {$shift + [dict get $arrivals $corner $iterm] - [dict get $before $corner $iterm]}]
+        }
+        dict set pad_delay $corner [expr {max($shift / $padded, 0.5 * [dict get $pad_delay $corner])}]
+      }
+    }
+    set padded 0
+    set pads_added {}
+    set early {}
+    set late {}
+    foreach corner $corners {
+      dict set early $corner 0.0
+      dict set late $corner 0.0
+    }
+    foreach iterm [dict keys [dict get $arrivals [lindex $corners 0]]] {
+      set best 0
+      set best_error inf
+      for {set count 0} {$count <= 6} {incr count} {
+        set worst 0.0
+        foreach corner $corners {
+          set target [expr {[dict exists $targets $corner $iterm] ? [dict get $targets $corner $iterm] : [dict get $defaults $corner]}]
+          set error [expr {[dict get $arrivals $corner $iterm] + $count * [dict get $pad_delay $corner] - $target}]
+          set worst [expr {max($worst, abs($error))}]
+        }
+        if {$worst < $best_error} {
+          set best $count
+          set best_error $worst
+        }
+      }
+      foreach corner $corners {
+        set target [expr {[dict exists $targets $corner $iterm] ? [dict get $targets $corner $iterm] : [dict get $defaults $corner]}]
+        set error [expr {[dict get $arrivals $corner $iterm] - $target}]
+        dict set early $corner [expr {max([dict get $early $corner], -$error)}]
+        dict set late $corner [expr {max([dict get $late $corner], $error)}]
+      }
+      if {$best > 0} {
+        add_pads $iterm $best $master
+        dict set pads_added $iterm $best
+        incr padded $best
+      }
+    }
+    set before $arrivals
+    puts [format "Leaf corners round %d: %d leaves, %s, %d pads" $round [dict size [dict get $arrivals [lindex $corners 0]]] \
+      [join [lmap corner $corners {format "%s up to %.1f ps early and %.1f ps late, pad %.1f ps" $corner \
+        [dict get $early $corner] [dict get $late $corner] [dict get $pad_delay $corner]}] ", "] $padded]
+    if {$padded == 0} {
+      break
+    }
+  }
+  puts "Pad buffers: $::pad_count"
+}
+
+# PARTITION PINS
+# The rows' branches are alike before routing, but routed, the southern
+# row's clock nets carried up to 6 fF more wire and its pins came 18 ps
+# after the northern ones at SS (top-shared, ECO). The cells that feed only
+# the later pins are taken one Vt flavour faster, one at a time, while that
+# narrows the spread of the pins at the worse of the corners. The flavours
+# share their layout, so no wire changes. Returns the swaps as instance,
+# old and new master.
+proc faster_master {name} {
+  foreach {from to} {_R _L _L _SL} {
+    if {[string match *$from $name]} {
+      set faster [string range $name 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $faster] ne "NULL"} {
+        return $faster
+      }
+    }
+  }
+  return ""
+}
+
+proc clock_path {iterm} {
+  set cells {}
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend cells $inst
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} break
+  }
+  return $cells
+}
+
+proc pin_spread {pins corners} {
+  set spread 0.0
+  foreach corner $corners {
+    set times [lmap iterm $pins {corner_arrival $iterm $corner}]
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+  }
+  return $spread
+}
+
+proc balance_partition_pins {pins corners} {
+  set db [ord::get_db]
+  set spread [pin_spread $pins $corners]
+  foreach corner $corners {
+    puts [format "Partition clock pins at %s: %s ps" $corner [join [lmap iterm $pins {format %.1f [corner_arrival $iterm $corner]}] ", "]]
+  }
+  puts [format "Partition clock pins: spread %.1f ps" $spread]
+  set swaps {}
+  for {set step 0} {$step < 8} {incr step} {
+    set by_time [lsort -real -index 1 [lmap iterm $pins {list $iterm [corner_arrival $iterm [lindex $corners 0]]}]]
+    set earliest [clock_path [lindex $by_time 0 0]]
+    set best ""
+    set best_spread [expr {$spread - 0.5}]
+    foreach inst [clock_path [lindex $by_time end 0]] {
+      set master [[$inst getMaster] getName]
+      if {$inst in $earliest || [faster_master $master] eq ""} continue
+      $inst swapMaster [$db findMaster [faster_master $master]]
+      set trial [pin_spread $pins $corners]
+      $inst swapMaster [$db findMaster $master]
+      if {$trial < $best_spread} {
+        set best $inst
+        set best_spread $trial
+      }
+    }
+    if {$best eq ""} break
+    set master [[$best getMaster] getName]
+    $best swapMaster [$db findMaster [faster_master $master]]
+    lappend swaps $best $master [[$best getMaster] getName]
+    set spread $best_spread
+    puts [format "Partition clock pins: %s to %s, spread %.1f ps" [$best getName] [[$best getMaster] getName] $spread]
+  }
+  return $swaps
 }

@@ -293,14 +293,30 @@ proc add_pads {iterm count master} {
 }
 set pad_count 0
 
-proc leaf_arrivals {leaves {estimate 1}} {
+# Late arrival at one corner, which get_property does not take: in a
+# session with several corners it gives the slowest.
+proc corner_arrival {iterm corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 [sta_pin $iterm]
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> time]} {
+    error "no rising arrival at $corner on [[$iterm getInst] getName]"
+  }
+  return $time
+}
+
+proc leaf_arrivals {leaves {estimate 1} {corner ""}} {
   if {$estimate} {
     estimate_parasitics -placement
   }
   set result {}
   dict for {leaf entry} $leaves {
     lassign $entry input sinks
-    dict set result $input [mean [lmap iterm $sinks {arrival $iterm}]]
+    if {$corner eq ""} {
+      dict set result $input [mean [lmap iterm $sinks {arrival $iterm}]]
+    } else {
+      dict set result $input [mean [lmap iterm $sinks {corner_arrival $iterm $corner}]]
+    }
   }
   return $result
 }

@@ -39,29 +39,17 @@ report_fast_hold $timing_report
 # registers spread from 624 to 708 ps (late arrival at SS), against 676 to
 # 707 ps at the tree stage, and sat up to 75 ps from the partitions' port
 # registers (top-eco-2, own clock check). Here the leaves are padded again on
-# the extracted wires, towards the partitions' routed port-register arrival:
-# the arrival at their clock pins plus the arrival at the registers behind
-# their ports that the partition's abstract wrote. A leaf later than its
-# target keeps its time.
+# the extracted wires, towards the partitions' routed port-register arrival
+# at each corner of eco_leaf_corners: the arrival at their clock pins plus
+# the arrival at the registers behind their ports that the partition's
+# abstract wrote. A leaf later than its target keeps its time.
 if {$eco_leaf_balance} {
   source flow/lib/clock_tree.tcl
   source flow/lib/clock_ports.tcl
   map_clock_pins
   set partition_file $partition_build/${partition_master}_insertion.txt
-  set partition_register [partition_port_register_arrival $partition_file]
-  set port_arrival [partition_port_arrivals $partition_file]
-  set pin_arrival {}
-  foreach inst [$dbblock getInsts] {
-    if {[[$inst getMaster] getName] eq $partition_master} {
-      dict set pin_arrival [$inst getName] [arrival [$inst findITerm clk]]
-    }
-  }
-  if {[dict size $pin_arrival] == 0} {
-    error "no partition clock pins"
-  }
-  set target [expr {[mean [dict values $pin_arrival]] + $partition_register}]
-  puts [format "ECO leaf balance: partition clock pins %s ps, port-register arrival %.1f ps, target %.1f ps" \
-    [join [lmap time [dict values $pin_arrival] {format %.1f $time}] ", "] $partition_register $target]
+  set partition_clock_pins [partition_clock_pins $partition_master]
+  balance_partition_pins $partition_clock_pins $eco_leaf_corners
   set leaves [built_leaf_drivers ICG clock_free_leaf_]
 
   # A leaf whose registers meet partition ports aims midway between the
@@ -69,12 +57,23 @@ if {$eco_leaf_balance} {
   # pads of all leaves are counted together, since a pad moves its
   # siblings too. Balanced group by group, later groups' pads moved a leaf
   # of an earlier group by 13 ps (release 1.0).
-  set targets [port_leaf_targets $leaves $port_arrival $pin_arrival 0.0]
-  set boundary [dict values $targets]
-  puts [format "ECO leaf balance: %d leaf drivers, %d at partition ports with targets %.1f to %.1f ps" \
-    [dict size $leaves] [llength $boundary] [tcl::mathfunc::min {*}$boundary] [tcl::mathfunc::max {*}$boundary]]
+  set targets {}
+  set defaults {}
+  foreach corner $eco_leaf_corners {
+    set port_arrival [partition_port_arrivals $partition_file $corner]
+    set pin_arrival {}
+    foreach iterm $partition_clock_pins {
+      dict set pin_arrival [[$iterm getInst] getName] [corner_arrival $iterm $corner]
+    }
+    dict set defaults $corner [expr {[mean [dict values $pin_arrival]] + [partition_port_register_arrival $partition_file $corner] + $eco_leaf_offset}]
+    dict set targets $corner [port_leaf_targets $leaves $port_arrival $pin_arrival $eco_leaf_offset]
+    set boundary [dict values [dict get $targets $corner]]
+    puts [format "ECO leaf balance %s: partition clock pins %s ps, target %.1f ps, %d leaf drivers, %d at partition ports with targets %.1f to %.1f ps" \
+      $corner [join [lmap time [dict values $pin_arrival] {format %.1f $time}] ", "] [dict get $defaults $corner] \
+      [dict size $leaves] [llength $boundary] [tcl::mathfunc::min {*}$boundary] [tcl::mathfunc::max {*}$boundary]]
+  }
   est::set_parasitics_src placement
-  balance_leaf_targets $leaves BUFx2_ASAP7_75t_R $targets $target 0
+  balance_leaf_corners $leaves BUFx2_ASAP7_75t_R $targets $defaults $eco_leaf_corners 0
 
   # The SDC counts port delays from a register near the mean arrival, which
   # the pads have moved.

@@ -110,6 +110,175 @@ close [open $timing_report w]
 report_stage_timing $timing_report
 puts [summary "before swaps"]
 
+# CLOCK TRIM
+# The ECO pads the top's spine leaves in whole BUFx2 steps of about 25 ps
+# at SS, and its route then draws every clock wire again, which moved
+# leaves by up to 23 ps against the partition registers (run top-branch).
+# A leaf still late against its targets at SS and FF is brought in here by
+# taking its own pads and its driver one flavour faster, which needs no new
+# wire. A leaf can only be made earlier this way, and a swap is taken back
+# where hold at the leaf's registers falls under the margin.
+if {[info exists vt_clock_trim] && $vt_clock_trim} {
+  source flow/lib/clock_ports.tcl
+  map_clock_pins
+  set partition_file $partition_build/${partition_master}_insertion.txt
+  set partition_clock_pins [partition_clock_pins $partition_master]
+  set corners {SS FF}
+
+  # Clock nets near the clock-path slew limit first. Sign-off's extraction
+  # read a spine tree net at 62.4 ps against the SDC's 60 ps, where the
+  # tree stage had estimated under 50 ps (top-shared). The driver of each
+  # net over 55 ps at SS is taken one flavour faster.
+  set slow_clock 0
+  foreach net [$dbblock getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [loads_of $net]] == 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    set slew [clock_slew $net]
+    if {$slew <= $vt_clock_slew} continue
+    set inst [$driver getInst]
+    set from [[$inst getMaster] getName]
+    set to [faster $from]
+    puts [format "clock trim: %s drives %s at %.1f ps%s" [$inst getName] [$net getName] $slew [expr {$to eq "" ? ", no faster flavour" : ", to $to"}]]
+    if {$to eq ""} continue
+    $inst swapMaster [$db findMaster $to]
+    dict set swaps [$inst getName] [list $from $to]
+    incr slow_clock
+  }
+  puts "clock trim: $slow_clock clock drivers swapped for slew"
+
+  # Partition pins next, then the leaves against them
+  foreach {inst from to} [balance_partition_pins $partition_clock_pins $corners] {
+    set name [$inst getName]
+    if {[dict exists $swaps $name]} {
+      set from [lindex [dict get $swaps $name] 0]
+    }
+    dict set swaps $name [list $from $to]
+  }
+
+  set leaves [built_leaf_drivers ICG clock_free_leaf_]
+  set targets {}
+  foreach corner $corners {
+    set port_arrival [partition_port_arrivals $partition_file $corner]
+    set pin_arrival {}
+    foreach iterm $partition_clock_pins {
+      dict set pin_arrival [[$iterm getInst] getName] [corner_arrival $iterm $corner]
+    }
+    set default [expr {[mean [dict values $pin_arrival]] + [partition_port_register_arrival $partition_file $corner]}]
+    set corner_targets [port_leaf_targets $leaves $port_arrival $pin_arrival 0.0]
+    dict for {leaf entry} $leaves {
+      set input [lindex $entry 0]
+      if {![dict exists $corner_targets $input]} {
+        dict set corner_targets $input $default
+      }
+    }
+    dict set targets $corner $corner_targets
+  }
+
+  # Each leaf's own cells: its driver and the pads that feed it alone
+  set chains {}
+  dict for {leaf entry} $leaves {
+    set chain [list $leaf]
+    set net [[lindex $entry 0] getNet]
+    while {$net ne "NULL" && [llength [loads_of $net]] == 1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]]} break
+      lappend chain [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    dict set chains $leaf $chain
+  }
+
+  proc leaf_hold {leaf sinks} {
+    set worst inf
+    foreach iterm $sinks {
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        set worst [expr {min($worst, [worst_hold_at $inst])}]
+      }
+    }
+    return $worst
+  }
+
+  set gain {SS 5.0 FF 2.5}
+  set trimmed {}
+  for {set round 0} {$round < 5} {incr round} {
+    set arrivals {}
+    foreach corner $corners {
+      dict set arrivals $corner [leaf_arrivals $leaves 0 $corner]
+    }
+    if {[info exists swapped_before]} {
+      foreach corner $corners {
+        set shift 0.0
+        foreach {leaf count} $swapped_before {
+          set input [lindex [dict get $leaves $leaf] 0]
+          set shift [expr {$shift + [dict get $before $corner $input] - [dict get $arrivals $corner $input]}]
+        }
+        set total [tcl::mathop::+ {*}[dict values [dict create {*}$swapped_before]]]
+        if {$total > 0} {
+          dict set gain $corner [expr {max($shift / $total, 0.5)}]
+        }
+      }
+    }
+    set early {SS 0.0 FF 0.0}
+    set late {SS 0.0 FF 0.0}
+    set swapped_before {}
+    set undone 0
+    dict for {leaf entry} $leaves {
+      lassign $entry input sinks
+      set errors {}
+      foreach corner $corners {
+        set error [expr {[dict get $arrivals $corner $input] - [dict get $targets $corner $input]}]
+        dict set errors $corner $error
+        dict set early $corner [expr {max([dict get $early $corner], -$error)}]
+        dict set late $corner [expr {max([dict get $late $corner], $error)}]
+      }
+      set free [lmap inst [dict get $chains $leaf] {expr {[faster [[$inst getMaster] getName]] ne "" ? $inst : [continue]}}]
+      set best 0
+      set best_cost inf
+      for {set count 0} {$count <= [llength $free]} {incr count} {
+        set cost [tcl::mathfunc::max {*}[lmap corner $corners {expr {abs([dict get $errors $corner] - $count * [dict get $gain $corner])}}]]
+        if {$cost < $best_cost - 0.5} {
+          set best $count
+          set best_cost $cost
+        }
+      }
+      if {$best == 0} continue
+      set hold_before [leaf_hold $leaf $sinks]
+      set masters {}
+      foreach inst [lrange $free 0 $best-1] {
+        lappend masters $inst [[$inst getMaster] getName]
+        $inst swapMaster [$db findMaster [faster [[$inst getMaster] getName]]]
+      }
+      set hold_after [leaf_hold $leaf $sinks]
+      if {$hold_after < $vt_hold_margin && $hold_after < $hold_before} {
+        foreach {inst master} $masters {
+          $inst swapMaster [$db findMaster $master]
+        }
+        incr undone
+        continue
+      }
+      foreach {inst master} $masters {
+        set name [$inst getName]
+        if {[dict exists $swaps $name]} {
+          dict set swaps $name [list [lindex [dict get $swaps $name] 0] [[$inst getMaster] getName]]
+        } else {
+          dict set swaps $name [list $master [[$inst getMaster] getName]]
+        }
+      }
+      lappend swapped_before $leaf $best
+      dict set trimmed $leaf 1
+    }
+    set before $arrivals
+    puts [format "clock trim round %d: %d leaves, up to %.1f ps early and %.1f ps late at SS, %.1f and %.1f at FF, gain %.1f and %.1f ps a swap, %d leaves trimmed, %d taken back for hold" \
+      $round [dict size $leaves] [dict get $early SS] [dict get $late SS] [dict get $early FF] [dict get $late FF] \
+      [dict get $gain SS] [dict get $gain FF] [expr {[llength $swapped_before] / 2}] $undone]
+    if {[llength $swapped_before] == 0} break
+  }
+  puts "clock trim: [dict size $trimmed] leaves trimmed, [dict size $swaps] cells swapped"
+  puts [summary "after the clock trim"]
+}
+
 # SETUP
 # Each round takes every cell of the data path of each endpoint under the
 # margin one flavour faster, clock network aside.
@@ -140,15 +309,29 @@ for {set round 1} {$round <= $vt_rounds} {incr round} {
 }
 
 # SLEW
-# The driver of each pin over the limit is taken one flavour faster.
+# The driver of each pin over the limit is taken one flavour faster. A
+# driver that is already SLVT, or whose swap hold took back, gets a sharper
+# input instead: the cells that drive it are swapped. Two repeaters of the
+# pass-through bus in top-shared stayed 2 and 5 ps over with SLVT drivers.
 for {set round 1} {$round <= $vt_rounds} {incr round} {
   set nets [slew_violators]
   if {[llength $nets] == 0} break
   set changed 0
   foreach net $nets {
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        incr changed [try_swap [$iterm getInst]]
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[try_swap $driver]} {
+        incr changed
+        continue
+      }
+      foreach input [$driver getITerms] {
+        set input_net [$input getNet]
+        if {![$input isInputSignal] || $input_net eq "NULL" || [$input_net getSigType] in {POWER GROUND CLOCK}} continue
+        set source [$input_net getFirstOutput]
+        if {$source ne "NULL"} {
+          incr changed [try_swap [$source getInst]]
+        }
       }
     }
   }
