@@ -3,7 +3,7 @@ Capuchin-SE integration notes
 
 Capuchin-SE is delivered to the SoC as one hard block, ``capuchin_se``, placed between L2 and its DSP core. L2 and the incoming fill bus meet it on the north edge. The core, the load-store unit and the outgoing fill bus meet it on the south edge. Inside, four hardened partitions ``se_channel`` sit around a spine of top-level logic, and the SoC sees none of that structure. The ports and their behaviour are specified in the interface document, and the rules below are the ones that the SoC, L2 and the load-store unit must keep.
 
-Every figure names the run that gave it. The current layout is that of runs ``part-vt`` and ``top-branch`` (runs record "Vt swap and edge strips"): the partition from the release databases with the vt stage added, and the top from its tree stage with the branch-fed partition pins. Sign-off gives SIGNOFF PASS at both levels there. The design is still not signed off, because the project's own clock check fails across the partition ports, mostly at TT and FF, and the IR drop summed across the levels is not measured. Where a figure is older, the section names its run.
+Every figure names the run that gave it. The current layout is that of runs ``part-vt`` and ``top-rows`` (runs records "Vt swap and edge strips" and "Spine trees on the branch and clock trim"): the partition from the release databases with the vt stage added, and the top from its tree stage with the spine's trees on the partition branch. Sign-off gives SIGNOFF PASS for the partition and SIGNOFF FAIL for the top on one pin 3.6 ps over the slew limit. The project's own clock check passes at both levels, but the IR drop across the levels, measured by ``make ir-levels``, is 9.3% against 3%. The design is therefore not signed off. Where a figure is older, the section names its run.
 
 Outline and pins
 ----------------
@@ -58,11 +58,11 @@ The top routes signals on M2 to M7, and the partitions use M1 to M5. M8 and M9 c
 Clock
 -----
 
-``clk`` is the only clock, at 850 MHz (1.176 ns) in functional operation and 100 MHz (10 ns) in scan shift. It enters on M7 at the middle of the south edge. The top's tree drives the registers of the spine and bars and each partition's clock pin at the middle of its spine edge, and each partition builds its own tree from that pin. The top places the partition pins early by the partition's insertion delay, and after routing it pads its own leaves towards the partition registers that they meet, so that the registers on both sides of every partition boundary come within 30 ps (specification, Clocking). The clock-path transition limit is 60 ps at SS.
+``clk`` is the only clock, at 850 MHz (1.176 ns) in functional operation and 100 MHz (10 ns) in scan shift. It enters on M7 at the middle of the south edge. The top's tree drives the registers of the spine and bars and each partition's clock pin at the middle of its spine edge, and each partition builds its own tree from that pin. The top places the partition pins early by the partition's insertion delay, and after routing it evens out the partition pins and pads and trims its own leaves towards the partition registers that they meet, at SS and FF, so that the registers on both sides of every partition boundary come within 30 ps (specification, Clocking). The clock-path transition limit is 60 ps at SS.
 
 Port timing is counted from the mean clock arrival at the top's own registers, which hold every functional port. This mean is the block's insertion delay as the SoC sees it. The SoC's tree must clock the registers on the other side of every port at the same time, so it must reach ``clk`` early by that insertion delay at every corner. A difference between the two arrivals comes straight out of the port budgets below.
 
-The figures in this section are from ``make clock-check`` on both levels read flat in run ``top-branch``.
+The figures in this section are from ``make clock-check`` on both levels read flat in run ``top-rows``.
 
 .. list-table::
    :header-rows: 1
@@ -72,27 +72,27 @@ The figures in this section are from ``make clock-check`` on both levels read fl
      - TT
      - FF
    * - mean arrival at the top's 6,351 registers (ps), the reference for port timing
-     - 640.2
-     - 457.8
-     - 352.2
+     - 630.7
+     - 465.4
+     - 368.5
    * - spread of the top's registers (ps)
-     - 613.4 to 677.4
-     - 437.5 to 488.8
-     - 334.7 to 379.9
+     - 609.8 to 672.6
+     - 448.6 to 488.3
+     - 351.6 to 387.8
    * - spread of the partitions' registers (ps)
-     - 614.5 to 677.5
-     - 454.0 to 501.0
-     - 357.3 to 397.7
+     - 605.0 to 664.6
+     - 450.9 to 492.3
+     - 355.0 to 393.6
    * - slew at the ``clk`` pin (ps)
      - 23.6
      - 15.6
      - 11.7
    * - register pairs across the partition ports over 30 ps, of 7,128
-     - 2 (worst 35.6)
-     - 483 (worst 42.0)
-     - 2,247 (worst 44.0)
+     - 0 (worst 21.5)
+     - 0 (worst 15.1)
+     - 0 (worst 19.9)
 
-The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in run ``top-branch`` (35.6 ps at SS, 31.0 ps at TT, 27.8 ps at FF).
+The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in run ``top-rows`` (34.9 ps at SS, 21.3 ps at TT, 16.8 ps at FF).
 
 The SDC models the driver of ``clk`` as a ``BUFx2``. The pin drives one BUFx24 beside it, the root of the top's trunk, so its slew stays under 25 ps at SS. The SoC's clock driver must give 60 ps or less at ``clk``, into 2.40 fF at SS, the pin capacitance of the top's timing view (run ``top-branch``).
 
@@ -148,7 +148,7 @@ Every functional port is registered in the spine or in one of the bars, with at 
 
 Every input is driven by a ``BUFx2`` and every output carries 5 fF in the analysis. A weaker driver or a heavier load in the SoC takes slack away.
 
-The worst slack of each interface in run ``top-branch`` is below, from sign-off's slack for each endpoint (``make port-timing``, which prints this table). An input counts the endpoints whose worst path starts at one of its ports, and an output the ports themselves. Hold is the worse of SS and FF. These figures depend on the top's clock tree and will change with it.
+The worst slack of each interface in run ``top-rows`` is below, from sign-off's slack for each endpoint (``make port-timing``, which prints this table). An input counts the endpoints whose worst path starts at one of its ports, and an output the ports themselves. Hold is the worse of SS and FF. These figures depend on the top's clock tree and will change with it.
 
 .. list-table::
    :header-rows: 1
@@ -159,41 +159,41 @@ The worst slack of each interface in run ``top-branch`` is below, from sign-off'
      - Hold in (ps)
      - Hold out (ps)
    * - L2
-     - 24.2
-     - 21.4
-     - 24.6
-     - 134.8
+     - 22.3
+     - 36.5
+     - 23.4
+     - 126.8
    * - fill bus
-     - 34.4
-     - 110.3
-     - 13.1
-     - 105.9
+     - 36.3
+     - 84.7
+     - 21.4
+     - 94.1
    * - descriptors
-     - 216.2
-     - 459.3
-     - 16.8
-     - 57.6
+     - 210.1
+     - 471.8
+     - 27.8
+     - 64.5
    * - operands
-     - 115.6
-     - 349.5
-     - 24.4
-     - 44.8
+     - 78.9
+     - 321.4
+     - 19.1
+     - 50.7
    * - stores
-     - 103.3
-     - 335.1
-     - 31.6
-     - 58.6
+     - 37.4
+     - 328.3
+     - 29.0
+     - 60.1
    * - scan, in ``func``
-     - 224.2
-     - 93.5
-     - 16.8
-     - 163.6
+     - 215.0
+     - 101.1
+     - 15.3
+     - 163.1
 
-Inputs that start no endpoint's worst path, whose own slack is therefore not in the table: setup at SS ``op0_req_advance``, ``op1_req_advance``; hold at SS ``l2_ret_tag[6]``, ``op1_req_advance``; hold at FF ``l2_ret_tag[5]``, ``l2_ret_tag[6]``, ``op1_req_advance``.
+Inputs that start no endpoint's worst path, whose own slack is therefore not in the table: setup at SS ``op0_req_advance``, ``op1_req_advance``; hold at SS ``op1_req_advance``; hold at FF ``op1_req_advance``.
 
-In ``shift`` the worst setup slack at the ports is 6.39 ns (``scan_out[6]``) and the worst hold slack is 39.6 ps (``pt_in_data[322]``), both at SS.
+In ``shift`` the worst setup slack at the ports is 6.33 ns (``st_ack``) and the worst hold slack is 34.6 ps (``l2_ret_valid``), both at SS.
 
-``rst_n`` meets its recovery check with 686.8 ps to spare at SS (2 endpoints, worst ``u_reset_sync.u_second/SETN``). No removal or hold check starts at ``rst_n``.
+``rst_n`` meets its recovery check with 684.1 ps to spare at SS (2 endpoints, worst ``u_reset_sync.u_second/SETN``). No removal or hold check starts at ``rst_n``.
 
 Reset
 -----
@@ -234,8 +234,8 @@ Scan
 The block has 32 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through spine segment k and then through chain k mod 8 of partition k / 8. Every flop but the first stage of the reset synchronizer is a scan flop, and every clock gate takes ``scan_en`` as its test enable. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` high. Capture runs at the functional clock and is timed as ``func``.
 
 - The chains hold 1,293 to 1,295 flops at the top and 1,095 to 1,096 in each partition, against a limit of 1,600.
-- The scan shift simulation passes on all 32 chains of the top's routed netlist with the partitions' routed netlist inside, and on the 8 chains of the partition (``make scan-sim`` in runs ``top-branch`` and ``part-vt``).
-- In ``shift`` at the ports, setup has 6.39 ns of slack at SS and hold 39.6 ps (``pt_in_data[322]``), and inside the block sign-off's hold meets in ``shift`` at every corner (+6.2 ps at FF), all in run ``top-branch``.
+- The scan shift simulation passes on all 32 chains of the top's routed netlist with the partitions' routed netlist inside, and on the 8 chains of the partition (``make scan-sim`` in runs ``top-rows`` and ``part-vt``).
+- In ``shift`` at the ports, setup has 6.33 ns of slack at SS and hold 34.6 ps (``l2_ret_valid``), and inside the block sign-off's hold meets in ``shift`` at every corner (+8.0 ps at FF), all in run ``top-rows``.
 
 ``scan_en`` is held constant by case analysis in each mode (0 in ``func``, 1 in ``shift``), so sign-off times no change of ``scan_en``. The top fans it out through a buffer tree to the spine and the four partitions. ``make scan-enable-timing`` lifts the case and times the tree flat with both levels' parasitics at SS (run ``top-branch``). ``scan_en`` must change at least 2.64 ns before a ``clk`` edge at the pin and no sooner than 0.61 ns after one, over 45,038 scan-enable pins. A change of ``scan_en`` therefore needs at least 3.25 ns between the ``clk`` edges around it, which shift at 100 MHz gives. At 850 MHz that is more than two periods, so the switch between shift and capture needs a gap in the clock.
 
@@ -257,19 +257,22 @@ The 3% static IR drop of each rail is shared as 2.5% for the top and 0.5% for th
      - Value
      - Run
    * - Block power at TT, partitions included
-     - 384.3 mW
-     - ``top-branch``
+     - 384.4 mW
+     - ``top-rows``
    * - Partition power at TT, register files included
      - 88.8 mW
      - ``part-vt``
-   * - Top's static IR drop, limit 2.5%
-     - VDD 1.58%, VSS 1.60%
-     - ``top-branch``
-   * - Partition's static IR drop, limit 0.5%
+   * - Top's static IR drop in sign-off, limit 2.5%
+     - VDD 1.60%, VSS 1.61%
+     - ``top-rows``
+   * - Partition's static IR drop in sign-off, limit 0.5%
      - VDD 0.23%, VSS 0.35%
      - ``part-vt``
+   * - Static IR drop across the levels (``make ir-levels``), limit 3%
+     - VDD 9.26% (``u_ch1``), VSS 9.00% (``u_ch2``)
+     - ``top-rows``
 
-The power comes from the activity of the testbench's workload run (seed 1, 4,347 cycles at 1.176 ns, with the four streams filling at 1.0 line per cycle and 1,305 stores). The top's analysis takes each partition's current in at the middle of each of its supply pins, which is why the pins are cut into pieces at the M8 crossings (runs record "IR drop at both levels").
+The power comes from the activity of the testbench's workload run (seed 1, 4,347 cycles at 1.176 ns, with the four streams filling at 1.0 line per cycle and 1,305 stores). Sign-off's analysis of the top ties all supply pin shapes of a partition together, as if the partition's grid had no resistance, and the partition's own analysis holds each whole pin at the supply. ``make ir-levels`` feeds each partition only where the top's M5-to-M8 stacks land and adds the two levels' drops. The top then drops 30 to 62 mV at the stacks over the partitions' register-file rows, because the assumed bump plan leaves no VDD pad above 275 um and no VSS pad within 50 um of the south and west edges. This is the open item below.
 
 Estimates
 ---------
@@ -289,7 +292,7 @@ Views
 Open items
 ----------
 
-The misses that concern integration, from runs ``part-vt`` and ``top-branch``:
+The misses that concern integration, from runs ``part-vt`` and ``top-rows``:
 
-- Register pairs across the partition ports more than 30 ps apart: 2 of the 7,128 at SS (worst 35.6 ps), 483 at TT (worst 42.0 ps) and 2,247 at FF (worst 44.0 ps). The tree balances them at SS only, and at TT and FF the spine's registers come early. Flat timing meets setup (+10.1 ps at SS) and hold (+19.9 ps at SS, +4.5 ps at FF) with these clocks, and every bus across the partition boundary meets both. The clock-path slew meets 60 ps at every clock pin of both levels at every corner.
-- Static IR drop meets its share at each level in sign-off (top 1.58% and 1.60%, partition 0.23% and 0.35%), but the sum across the levels is not shown, because the M5 run between the top's M8 crossings and the register files is counted at neither level (runs record "IR drop at both levels").
+- Static IR drop across the levels: VDD 9.26% and VSS 9.00% against 3% (``make ir-levels``). Each level meets its own share in sign-off. A grid and bump-plan change is being estimated, and it would change the partition's supply pins and so its views.
+- One pin over the slew limit at SS in the top, ``wire26500/A`` at 323.6 ps against 320 ps, on a pass-through repeater net that crosses the partition ``u_ch0`` (runs record "Spine trees on the branch and clock trim"). Flat timing meets setup (+14.0 ps at SS) and hold (+19.8 ps at SS, +4.5 ps at FF), and every bus across the partition boundary meets both.
