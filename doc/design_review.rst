@@ -226,8 +226,8 @@ The grid of both levels changed after the closing pass (runs record "IR drop at 
    * - G1
      - The partition's supply pins are 10.8 um pieces, and its own analysis holds each whole piece at the supply, while the top feeds a piece only under its 2 um M8 crossing. The M5 run from a crossing to a register file carries 92% of the register file's current and is counted at neither level, about 10 mV on VDD and 13 mV on VSS in a one-dimensional estimate, so the 3% of each rail is not shown across the levels.
      - serious
-     - Not taken yet. Pins cut to the M8 footprint put the run into the partition's analysis, which then needs wider register-file straps or more M8 crossings over the register-file rows.
-     - Listed as ``ir-across-levels`` in the pending list; sign-off's IR check of each level
+     - Measured, not yet fixed. ``make ir-levels`` feeds each partition only where the top's stacks land and adds the levels' drops: 9.26% VDD and 9.00% VSS in ``top-rows``, most of it at the top under the register-file rows, far from the assumed bumps. A grid and bump-plan change is being estimated.
+     - ``ir-levels`` in the pending list; ``make ir-levels``
    * - G2
      - The top was first described with estimates only.
      - minor
@@ -342,13 +342,13 @@ The vt stage, the closed edge strips and the top's new tree (branch-fed partitio
    * - V1
      - Leaves are balanced at SS only. The spine's delay is built from BUFx4 and BUFx2 pads, which lose about 48% of their delay from SS to FF, while the partition's registers lose about 42%, so a pair matched at SS has the spine side about 21 ps early at FF. ``u_xbar.cross1[270]_reg`` and ``u_ch2/hd_data[270]_reg`` are 42.0 ps apart at FF, and 2,247 pairs are over 30 ps (56 in the release).
      - serious
-     - Not taken yet. The partition's abstract would write its port-register arrival at FF as well, and each leaf would aim where its SS and FF errors come out equal and opposite, or the spine's delay would be built from stages that scale like the partition's tree.
-     - Listed as ``clock-check-capuchin_se`` in the pending list; the own clock check of ``top-branch``
+     - The abstract writes the register arrival at every corner, the ECO aims each leaf at SS and FF together and the vt stage trims late leaves after routing (runs record "Spine trees on the branch and clock trim", review T1 to T10).
+     - The own clock check of ``top-rows``: no pair over 30 ps at SS, TT or FF
    * - V2
      - The partition's abstract writes no register arrival behind ``scan_in``, so a chain-end spine flop aims at the common target. Both pairs over 30 ps at SS are at ``scan_in[3]`` (``op1_data[164]_reg`` against ``u_ch2/hd_data[277]_reg``, 35.6 ps), and so is the worst pair at FF.
      - serious
-     - Not taken yet. The abstract would write the ``scan_in`` registers' arrival too. Shift timing meets, so only the boundary rule is hit.
-     - The own clock check of ``top-branch``
+     - The abstract now writes the arrival behind the scan ports, and the top's partner search follows scan paths. The worst pair at SS in ``top-rows`` is still a ``scan_in`` pair, at 21.5 ps.
+     - The own clock check of ``top-rows``
    * - V3
      - The vt stage of ``top-branch`` ran the script of ``58bad26``, whose printed worst slack came from the reset input's path group (686.8 ps), while the top's ECO route had left -13.2 ps of setup that the stage's swaps closed. The record named ``f7e42ae`` for the whole flow and did not say that the top's setup rests on the stage.
      - minor
@@ -362,8 +362,8 @@ The vt stage, the closed edge strips and the top's new tree (branch-fed partitio
    * - V5
      - Routed, the branch-fed partition pins spread 14.1 ps (359.4 to 373.5 ps at SS), against 1.1 ps at the tree stage.
      - minor
-     - Not taken yet. The ECO could pad the early taps on the routed arrival.
-     - The own clock check of ``top-branch``
+     - The ECO and the vt stage even out the pins on the routed wires by Vt swaps of the cells that feed only the late pins (20.2 to 6.8 ps in the ECO of ``top-rows``).
+     - The ECO's and the vt stage's logs of ``top-rows``
    * - V6
      - ``repair_design`` put SLVT ``BUFx3`` repeaters on the top's clock trunk again (``wire17239`` on the branch stop's net), where the tree is built from RVT buffers, and the trunk net then drives three loads where the comment says two.
      - minor
@@ -377,8 +377,8 @@ The vt stage, the closed edge strips and the top's new tree (branch-fed partitio
    * - V8
      - The leaf balance stops after four rounds, and the pads of the last round (4 at the tree, 3 in the ECO) are not measured again.
      - minor
-     - Not taken. The effect is a few picoseconds on a handful of leaves.
-     - The own clock check of ``top-branch``
+     - Not taken. The vt stage measures every leaf again after the ECO's route and trims the late ones.
+     - The own clock check of ``top-rows``
 
 
 Review of the spine trees on the branch

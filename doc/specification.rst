@@ -270,10 +270,10 @@ Top tree
   The spine's leaf drivers are built as in the partition, and a driver whose registers meet partition registers more than 10 ps apart inside the partition (late arrival at SS from the partition's clock pin) is then split by that arrival, because one leaf time could not suit registers whose partners were up to 42 ps apart. The spine is cut into spans of at most 80 um, from the clock pin to the branch stop and from there to the north bar, and the leaves of each span get a tree of their own with spans of 40, 80 and 100 um per level, since a span's registers can spread over a bar or a channel across the die. Each tree is fed from the spine tap of the row nearest to it. A tree whose 90th percentile leaf is already later than the target at its tap is moved up the branch towards the trunk, one buffer at a time, with a BUFx16f of its own. The trees over the south bar, which spans the die's width, and at the branch stop, which is fed from a row 75 um away, are moved so. Repeaters left without loads by a move are removed, and clock wires over 60 um then get repeaters. Each tree is then fed through a chain of BUFx4s, which delays the spine registers to the arrival at the partition pins plus the partition's register arrival, less 25 ps. Each leaf is then padded towards a target of its own: midway between the earliest and the latest partition register that its registers meet within eight cells of logic, less 25 ps, or the common target for a leaf that meets none. Scan paths count as logic here, so the spine register that feeds a partition's scan input is aimed at the partition's first register on that chain too. The partitions' scan outputs go straight to top-level ports. The register arrival is the late arrival at the partition's register clock pins from its clock pin, which the partition's abstract measures on extracted wires at SS, TT and FF, over all registers and port by port.
 
 Leaf balance after routing
-  Estimated wires put the top's leaves within 31 ps of each other, while the routed spine registers spread from 624 to 708 ps (late arrivals at SS, run ``top-eco-2``): the early leaves came in up to 50 ps earlier than estimated, the late ones about as estimated. The ECO therefore pads the spine's leaf drivers once more on the extracted wires, with BUFx2 pads, towards the same per-leaf targets counted from the partition pins' routed arrival and without the early offset. The targets are taken at SS and at FF, and each leaf gets the whole number of pads that brings the worse of its two errors nearest to zero. TT gets no target of its own, since the TT delay of a clock stage lies within 2% of 0.39 times its SS delay plus 0.59 times its FF delay, for cells and wires alike (stages over 3 ps from the 1st to the 99th percentile, run ``top-branch``). A leaf's TT error therefore follows its SS and FF errors and is judged by the clock check. Every round measures all leaves again, because a pad also moves its siblings, and counts pads at the delay measured in the round before at each corner. The tree aims 25 ps early so that this step only has to add delay, and a leaf that is later than its target at both corners keeps its time. The ECO aims 8 ps late, because the vt stage can bring a late leaf in without new wires but cannot delay an early one. The clock nets are then routed again with every other net, so the routed figures differ from the ECO's by the variance of that route.
+  Estimated wires put the top's leaves within 31 ps of each other, while the routed spine registers spread from 624 to 708 ps (late arrivals at SS, run ``top-eco-2``): the early leaves came in up to 50 ps earlier than estimated, the late ones about as estimated. Routed, the northern partition pins also came 18 ps before the southern ones at SS (run ``top-shared``), because the southern row's clock nets carried more wire. The ECO therefore first takes the cells that feed only the later pins one Vt flavour faster, one at a time, while that narrows the pins' spread at the worse of SS and FF, and then pads the spine's leaf drivers once more on the extracted wires, with BUFx2 pads, towards the same per-leaf targets counted from the partition pins' routed arrival and without the early offset. The targets are taken at SS and at FF, and each leaf gets the whole number of pads that brings the worse of its two errors nearest to zero. TT gets no target of its own, since the TT delay of a clock stage lies within 2% of 0.39 times its SS delay plus 0.59 times its FF delay, for cells and wires alike (stages over 3 ps from the 1st to the 99th percentile, run ``top-branch``). A leaf's TT error therefore follows its SS and FF errors and is judged by the clock check. Every round measures all leaves again, because a pad also moves its siblings, and counts pads at the delay measured in the round before at each corner. The tree aims 25 ps early so that this step only has to add delay, and a leaf that is later than its target at both corners keeps its time. The ECO aims 8 ps late, because the vt stage can bring a late leaf in without new wires but cannot delay an early one. The clock nets are then routed again with every other net, so the routed figures differ from the ECO's by the variance of that route.
 
 Clock trim
-  After the ECO's route, every clock wire is drawn again, and leaves moved by up to 23 ps against their partners (run ``top-branch``). The vt stage therefore measures every spine leaf again on extracted wires at SS and FF against the same targets, and takes a leaf that is still late one flavour faster, cell by cell along its own pads and its driver (RVT to LVT to SLVT), as far as brings the worse of its two errors nearest zero. The flavours share their layout, so no wire changes. A swap that takes hold at the leaf's registers under the vt stage's margin is taken back.
+  After the ECO's route, every clock wire is drawn again, and leaves moved by up to 23 ps against their partners (run ``top-branch``). The vt stage therefore first gives a clock net over 55 ps of slew at SS a faster driver and evens out the partition pins again as the ECO does, and then measures every spine leaf on extracted wires at SS and FF against the same targets and takes a leaf that is still late one flavour faster, cell by cell along its own pads and its driver (RVT to LVT to SLVT), as far as brings the worse of its two errors nearest zero. The flavours share their layout, so no wire changes. A swap that takes hold at the leaf's registers under the vt stage's margin is taken back.
 
 The insertion delay that this structure reaches follows from its stages. In the partition, the port, the root, three tree levels and the leaf driver cost 40 to 55 ps each at SS, about 300 ps to the earliest register, and the pads to the target add about 30 ps. Routed (run ``part-route-3``), the partition's registers see 283 to 337 ps at SS (mean 307 ps, skew 55 ps), 203 to 245 ps at TT and 155 to 193 ps at FF, against 411 to 465 ps at SS for the first partition route. At the top, the root, the trunk to the middle stop, the branch and the tap bring the partition pins to 366 to 371 ps at SS on estimated wires and 356 to 364 ps routed (late arrival, run ``top-rows``), and the spine registers sit at that plus the partition's register arrival, 610 to 673 ps routed (the middle of early and late arrival, ``top-rows``), against 931 to 1,016 ps for the first top route. Half of the first figure would need two fewer stages in the partition and a shorter path from the top's clock pin to the partition pins, which are up to 300 um away.
 

@@ -89,7 +89,7 @@ Runs
      - SIGNOFF FAIL (slew)
      - SIGNOFF FAIL (slew)
 
-In ``top-rows`` flat timing of both levels meets setup (+14.0 ps at SS) and hold (+19.8 ps at SS, +4.5 ps at FF), every boundary bus included, and the scan shift simulation passes on all 32 chains. After the runs, the lookup of the partitions' clock pins, which the ECO and the vt stage both made, moved into a procedure; the vt stage's session on the ECO database of ``top-rows`` chose the same 842 swaps with it.
+In ``top-rows`` flat timing of both levels meets setup (+14.0 ps at SS) and hold (+19.8 ps at SS, +4.5 ps at FF), every boundary bus included, the scan shift simulation passes on all 32 chains, and the bench's pipeline run on the routed netlists of both levels reads latencies of 7 and 3 cycles (``make gate-latency``). After the runs, the lookup of the partitions' clock pins, which the ECO and the vt stage both made, moved into a procedure; the vt stage's session on the ECO database of ``top-rows`` chose the same 842 swaps with it.
 
 What failed or is open
 ----------------------
