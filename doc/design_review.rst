@@ -226,7 +226,7 @@ The grid of both levels changed after the closing pass (runs record "IR drop at 
    * - G1
      - The partition's supply pins are 10.8 um pieces, and its own analysis holds each whole piece at the supply, while the top feeds a piece only under its 2 um M8 crossing. The M5 run from a crossing to a register file carries 92% of the register file's current and is counted at neither level, about 10 mV on VDD and 13 mV on VSS in a one-dimensional estimate, so the 3% of each rail is not shown across the levels.
      - serious
-     - Measured, not yet fixed. ``make ir-levels`` feeds each partition only where the top's stacks land and adds the levels' drops: 9.26% VDD and 9.00% VSS in ``top-rows``, most of it at the top under the register-file rows, far from the assumed bumps. A grid and bump-plan change is being estimated.
+     - Measured, not yet fixed. ``make ir-levels`` feeds each partition only where the top's stacks land and adds the levels' drops: 9.26% VDD and 9.00% VSS in ``top-rows``, most of it at the top under the register-file rows, far from the assumed bumps. A grid and bump-plan change is estimated at 2.74% VDD and 2.86% VSS across the levels, with each level inside its share: the assumed bump array centred on the die, M8 straps of 1.7 um every 5.4 um and M9 straps of 2.0 um every 6.0 um per net, the partition's supply pins cut into 5.4 um pieces and its register-file straps widened to 0.312 um. It changes the partition's pins and views, so both levels must be rebuilt from the floorplan, and it is not applied yet.
      - ``ir-levels`` in the pending list; ``make ir-levels``
    * - G2
      - The top was first described with estimates only.
@@ -236,8 +236,8 @@ The grid of both levels changed after the closing pass (runs record "IR drop at 
    * - G3
      - The grid script called 2 um the maximum width of M8 and M9, but only M8 has a maximum width in the technology LEF.
      - minor
-     - Comment and run record corrected.
-     - None needed
+     - Comment and run record corrected. The finding was itself wrong: the kit's DRC deck gives M9 a maximum width of 2 um too (``M9.W.5``), which the LEF leaves out, so M9 stays at 2 um.
+     - Sign-off's DRC
    * - G4
      - M9 straps over 1.805 um wide fall under the kit's minimum-cut rule for vias from above, which the SoC's vias onto the block's M9 must meet.
      - minor

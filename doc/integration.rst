@@ -294,5 +294,5 @@ Open items
 
 The misses that concern integration, from runs ``part-vt`` and ``top-rows``:
 
-- Static IR drop across the levels: VDD 9.26% and VSS 9.00% against 3% (``make ir-levels``). Each level meets its own share in sign-off. A grid and bump-plan change is being estimated, and it would change the partition's supply pins and so its views.
+- Static IR drop across the levels: VDD 9.26% and VSS 9.00% against 3% (``make ir-levels``). Each level meets its own share in sign-off. A grid and bump-plan change is estimated at 2.74% VDD and 2.86% VSS across the levels, with each level inside its share: the assumed bump array centred on the die, M8 straps of 1.7 um every 5.4 um and M9 straps of 2.0 um every 6.0 um per net, the partition's supply pins cut into 5.4 um pieces and its register-file straps widened to 0.312 um. It changes the partition's pins and views, so both levels must be rebuilt from the floorplan, and it is not applied yet.
 - One pin over the slew limit at SS in the top, ``wire26500/A`` at 323.6 ps against 320 ps, on a pass-through repeater net that crosses the partition ``u_ch0`` (runs record "Spine trees on the branch and clock trim"). Flat timing meets setup (+14.0 ps at SS) and hold (+19.8 ps at SS, +4.5 ps at FF), and every bus across the partition boundary meets both.
