@@ -104,6 +104,48 @@ scale_signal_wire_cap $eco_wire_cap_scale
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# PARTITION HOPS
+# A net whose driver and load stand on either side of a partition is routed
+# over it on M6 and M7 with a via stack at each end, and its route came out
+# slower than the estimate: a BUFx3 over 142 um of u_ch0 read 323.6 ps
+# against 320 ps after the vt stage (top-rows). A buffer under BUFx6f that
+# drives across a partition, by at least 20 um each way, gets one twice as
+# strong.
+if {$partition_master ne ""} {
+  set blocks [lmap inst [$dbblock getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+  set stronger {BUFx2 BUFx4f BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10}
+  set margin [expr {20 * $dbu}]
+  set hops 0
+  foreach net [$dbblock getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size library] || ![dict exists $stronger $size]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
+    foreach block $blocks {
+      if {min($x_max, [$block xMax]) - max($x_min, [$block xMin]) >= $margin &&
+          min($y_max, [$block yMax]) - max($y_min, [$block yMin]) >= $margin} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $size]_$library]
+        incr hops
+        break
+      }
+    }
+  }
+  puts "partition hops: $hops drivers taken twice as strong"
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin
 set_wire_parasitics
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
