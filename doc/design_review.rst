@@ -398,7 +398,7 @@ The spine's trees on the partition branch, the ECO's balance at SS and FF and th
      - The change's own estimate, corrected by its error against ``top-branch``, puts the worst pair across the ports near 40, 31 and 26 ps at SS, TT and FF. Spine registers that meet all four partitions carry the north and south pin difference in their window, whole ``BUFx2`` pads leave up to 12 ps at SS, and the ECO's route, which draws every clock wire again, moved pairs by up to 23 ps.
      - serious
      - The ECO evens out the partition pins on the routed wires before it pads the leaves, and the vt stage trims pins and leaves again after the ECO's route, by Vt swaps that need no new wire. The ECO aims 8 ps late, since the trim can only bring leaves in.
-     - The own clock check of ``top-shared`` and ``top-rows``
+     - The own clock check of ``top-shared``, ``top-rows`` and ``top-hops``
    * - T2
      - A spine tree moved up the branch leaves the repeaters of its old feed driving nothing, and its new feed of up to 90 um gets none.
      - serious

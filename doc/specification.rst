@@ -275,7 +275,7 @@ Leaf balance after routing
 Clock trim
   After the ECO's route, every clock wire is drawn again, and leaves moved by up to 23 ps against their partners (run ``top-branch``). The vt stage therefore first gives a clock net over 55 ps of slew at SS a faster driver and evens out the partition pins again as the ECO does, and then measures every spine leaf on extracted wires at SS and FF against the same targets and takes a leaf that is still late one flavour faster, cell by cell along its own pads and its driver (RVT to LVT to SLVT), as far as brings the worse of its two errors nearest zero. The flavours share their layout, so no wire changes. A swap that takes hold at the leaf's registers under the vt stage's margin is taken back.
 
-The insertion delay that this structure reaches follows from its stages. In the partition, the port, the root, three tree levels and the leaf driver cost 40 to 55 ps each at SS, about 300 ps to the earliest register, and the pads to the target add about 30 ps. Routed (run ``part-route-3``), the partition's registers see 283 to 337 ps at SS (mean 307 ps, skew 55 ps), 203 to 245 ps at TT and 155 to 193 ps at FF, against 411 to 465 ps at SS for the first partition route. At the top, the root, the trunk to the middle stop, the branch and the tap bring the partition pins to 366 to 371 ps at SS on estimated wires and 356 to 364 ps routed (late arrival, run ``top-rows``), and the spine registers sit at that plus the partition's register arrival, 610 to 673 ps routed (the middle of early and late arrival, ``top-rows``), against 931 to 1,016 ps for the first top route. Half of the first figure would need two fewer stages in the partition and a shorter path from the top's clock pin to the partition pins, which are up to 300 um away.
+The insertion delay that this structure reaches follows from its stages. In the partition, the port, the root, three tree levels and the leaf driver cost 40 to 55 ps each at SS, about 300 ps to the earliest register, and the pads to the target add about 30 ps. Routed (run ``part-route-3``), the partition's registers see 283 to 337 ps at SS (mean 307 ps, skew 55 ps), 203 to 245 ps at TT and 155 to 193 ps at FF, against 411 to 465 ps at SS for the first partition route. At the top, the root, the trunk to the middle stop, the branch and the tap bring the partition pins to 366 to 371 ps at SS on estimated wires and 360 to 365 ps routed (late arrival, run ``top-hops``), and the spine registers sit at that plus the partition's register arrival, 612 to 674 ps routed (the middle of early and late arrival, ``top-hops``), against 931 to 1,016 ps for the first top route. Half of the first figure would need two fewer stages in the partition and a shorter path from the top's clock pin to the partition pins, which are up to 300 um away.
 
 Registers on both sides of every partition boundary must meet within 30 ps, and port registers must stay within 5% of the period of their level's mean arrival. A script of ours measures skew, insertion delay and the clock-tree slew on the final layout at each corner and mode.
 

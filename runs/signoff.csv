@@ -10,19 +10,19 @@ capuchin_se,bench_drain_rate_slow3,0.404
 capuchin_se,bench_fill_rate,1
 capuchin_se,bench_pass_latency,3
 capuchin_se,bench_read_latency,7
-capuchin_se,cell_area_um2,6241.39
+capuchin_se,cell_area_um2,6245.42
 capuchin_se,core_area_um2,94403.8
 capuchin_se,die_area_um2,97081.8
 capuchin_se,excepted_endpoints,8
 capuchin_se,exceptions,6
-capuchin_se,hold_slack_ns,0.007974
+capuchin_se,hold_slack_ns,0.008094
 capuchin_se,max_delays_ns,11.176
 capuchin_se,period_ns,1.176
-capuchin_se,power_mw,384.387
-capuchin_se,setup_slack_ns,0.020373
+capuchin_se,power_mw,384.426
+capuchin_se,setup_slack_ns,0.01083
 capuchin_se,synth_cells,24548
 capuchin_se,timed_endpoints,35188
-capuchin_se,wire_length_um,1.08787e+06
+capuchin_se,wire_length_um,1.08856e+06
 se_channel,bench_alias_fill_rate,0.998
 se_channel,bench_alias_load_rate,0.506
 se_channel,bench_cycles,4347
