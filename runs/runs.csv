@@ -40,4 +40,4 @@ top-strips,58bad26,capuchin_se,finish,22.2,0.0,-2.1,0,0,6057,40301,edge strips c
 top-branch,f7e42ae,capuchin_se,finish,10.1,0.0,6.2,0,0,6271,42049,branch-fed partition pins and per-leaf targets against part-vt views (10 threads; partition ECO not rerun; vt script of 58bad26): 1379 tree pads and 717 ECO pads; hold buffers 3111; vt 33 swaps took setup from -13.2 ps; slew 0 pins over; IR 1.58% VDD and 1.60% VSS; SLVT 3.1%; flat +10.1 ps setup and +4.5 ps hold at FF; clock check 2/483/2247 pairs over 30 ps at SS/TT/FF; sign-off SIGNOFF PASS
 top-shared,before 4ccb4a5,capuchin_se,finish,16.0,0.0,7.6,0,0,6243,41911,spine trees on the partition branch and ECO at SS and FF against part-vt views (10 threads; partition ECO not rerun): 1140 tree pads and 1081 ECO pads; hold buffers 2843; vt 951 clock and 3 data swaps; slew 2 pins over (324.8 ps); clock slew 62.4 ps at one spine tree pin; IR 1.61%; SLVT 3.2%; clock check 2/0/0 pairs over 30 ps at SS/TT/FF; ir-levels 9.26% VDD and 9.00% VSS; sign-off SIGNOFF FAIL on slew
 top-rows,4ccb4a5,capuchin_se,finish,20.4,0.0,8.0,0,0,6241,41898,ECO from the detailed route of top-shared with the partition pins evened out by Vt swaps (10 threads): 1090 ECO pads; hold buffers 2799; vt 833 clock and 9 data swaps; slew 1 pin over (323.6 ps); IR 1.60% VDD and 1.61% VSS; SLVT 3.1%; clock check 0/0/0 pairs over 30 ps at SS/TT/FF (worst 21.5/15.1/19.9 ps); ir-levels 9.26% VDD and 9.00% VSS; sign-off SIGNOFF FAIL on slew
-top-hops,a5037c8,capuchin_se,finish,10.8,0.0,8.1,0,0,6245,41906,ECO of top-rows with drivers of nets that cross a partition taken twice as strong (78 buffers) from the detailed route of top-shared (10 threads): vt 1055 clock and 5 data swaps took setup from -21.5 ps; slew 0 pins over (worst 304.0 ps); IR 1.59% VDD and 1.60% VSS; SLVT 3.1%; flat +10.8 ps setup and +19.9/+4.5 ps hold; clock check 0/0/0 pairs over 30 ps at SS/TT/FF (worst 27.5/15.2/19.3 ps); scan 32/32; ir-levels 9.26% VDD and 9.00% VSS; sign-off SIGNOFF PASS
+top-hops,a5037c8,capuchin_se,finish,10.8,0.0,8.1,0,0,6245,41906,ECO of top-rows with drivers of nets that cross a partition taken twice as strong (78 buffers) from the detailed route of top-shared (10 threads): vt 1055 clock and 5 data swaps took setup from -21.5 ps; slew 0 pins over (worst 304.0 ps); IR 1.59% VDD and 1.60% VSS; SLVT 3.1%; flat +10.8 ps setup and +19.9/+4.5 ps hold; clock check 0/0/0 pairs over 30 ps at SS/TT/FF (worst 27.5/15.2/19.3 ps); scan 32/32; gate latency 7/3; ir-levels 9.26% VDD and 9.00% VSS; sign-off SIGNOFF PASS

@@ -1,7 +1,7 @@
 Spine trees on the branch and clock trim
 ========================================
 
-The top's own clock check of ``top-branch`` found 2, 483 and 2,247 register pairs across the partition ports more than 30 ps apart at SS, TT and FF. The spine's leaves had been balanced to the partition registers at SS only, and the two sides of a pair scaled differently with the corner: the partition's clock path held the trunk's and the branch's wire, whose delay hardly changes from SS to FF, while the spine's path held BUFx4 chains and BUFx2 pads, which lose about half their delay. This record covers the changes that took the check to zero pairs at every corner, in two runs from the top's tree stage on the views of ``part-vt``.
+The top's own clock check of ``top-branch`` found 2, 483 and 2,247 register pairs across the partition ports more than 30 ps apart at SS, TT and FF. The spine's leaves had been balanced to the partition registers at SS only, and the two sides of a pair scaled differently with the corner: the partition's clock path held the trunk's and the branch's wire, whose delay hardly changes from SS to FF, while the spine's path held BUFx4 chains and BUFx2 pads, which lose about half their delay. This record covers the changes that took the check to zero pairs at every corner, in three runs that share one tree stage, on the views of ``part-vt``.
 
 Tree and ECO
 ------------
@@ -117,6 +117,6 @@ In ``top-rows`` flat timing of both levels meets setup (+14.0 ps at SS) and hold
 What failed or is open
 ----------------------
 
-``top-hops`` gives SIGNOFF PASS (28 checks) with the clock check passing at every corner and mode, and it is the current layout of the top. Its flat timing, scan shift simulation and gate-level latency run are in the runs table. Its vt stage started from -21.5 ps of setup after the ECO's route, and the trim, which speeds launching clocks too, took that to -35.2 ps before the setup round brought it to +10.8 ps with 4 swaps. The 20 leaves that hold kept from the trim stay up to 42.7 ps late against their targets at SS, but none of them meets a partition register across a port more than 30 ps away.
+``top-hops`` gives SIGNOFF PASS (28 checks) with the clock check passing at every corner and mode, and it is the current layout of the top. Flat timing meets setup (+10.8 ps at SS) and hold (+19.9 ps at SS, +4.5 ps at FF) on every boundary bus, the scan shift simulation passes on all 32 chains, and the gate-level run reads latencies of 7 and 3 cycles. Its vt stage started from -21.5 ps of setup after the ECO's route, and the trim, which speeds launching clocks too, took that to -35.2 ps before the setup round brought it to +10.8 ps with 4 swaps. The 20 leaves that hold kept from the trim stay up to 42.7 ps late against their targets at SS, but none of them meets a partition register across a port more than 30 ps away.
 
 The runs are not one ``make signoff`` from a clean checkout: all three took the tree stage of ``top-shared``, and held back the partition's ECO with ``make -o``. The IR drop across the levels, measured for the first time by ``make ir-levels``, is 9.26% on VDD and 9.00% on VSS against 3% (pending list).
