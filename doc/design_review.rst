@@ -226,7 +226,7 @@ The grid of both levels changed after the closing pass (runs record "IR drop at 
    * - G1
      - The partition's supply pins are 10.8 um pieces, and its own analysis holds each whole piece at the supply, while the top feeds a piece only under its 2 um M8 crossing. The M5 run from a crossing to a register file carries 92% of the register file's current and is counted at neither level, about 10 mV on VDD and 13 mV on VSS in a one-dimensional estimate, so the 3% of each rail is not shown across the levels.
      - serious
-     - Measured, not yet fixed. ``make ir-levels`` feeds each partition only where the top's stacks land and adds the levels' drops: 9.26% VDD and 9.00% VSS in ``top-rows``, most of it at the top under the register-file rows, far from the assumed bumps. A grid and bump-plan change is estimated at 2.74% VDD and 2.86% VSS across the levels, with each level inside its share: the assumed bump array centred on the die, M8 straps of 1.7 um every 5.4 um and M9 straps of 2.0 um every 6.0 um per net, the partition's supply pins cut into 5.4 um pieces and its register-file straps widened to 0.312 um. It changes the partition's pins and views, so both levels must be rebuilt from the floorplan, and it is not applied yet.
+     - Measured, not yet fixed. ``make ir-levels`` feeds each partition only where the top's stacks land and adds the levels' drops: 9.26% VDD and 9.00% VSS in ``top-rows``, most of it at the top under the register-file rows, far from the assumed bumps. A grid and bump-plan change is estimated at 2.74% VDD and 2.86% VSS across the levels, with each level inside its share: the assumed bump array centred on the die, M8 straps of 1.7 um every 5.4 um and M9 straps of 2.0 um every 6.0 um per net, the partition's supply pins cut into 5.4 um pieces and its register-file straps widened to 0.312 um. It changes the partition's pins and views, so both levels are rebuilt from the floorplan. It is now in the flow, and the rebuilt layout has not been measured yet (runs record "Mesh for the drop across the levels").
      - ``ir-levels`` in the pending list; ``make ir-levels``
    * - G2
      - The top was first described with estimates only.
@@ -246,13 +246,13 @@ The grid of both levels changed after the closing pass (runs record "IR drop at 
    * - G5
      - The register-file pair is centred 0.108 um off the register file, with 0.186 and 0.402 um to the 5.4 um straps on its two sides, because the script takes the strap offset as the pair's lower edge while pdngen places the first strap's centre there. Spacing is met.
      - minor
-     - Not taken yet; an offset of the centre less half the pair's width and gap centres it.
+     - Taken with the grid change for the IR drop across the levels: the offset is now the macro's centre less half the pair's width and gap, so every 0.312 um pair stands at least 0.198 um from the 5.4 um straps. The gap differs from column to column, because the register files repeat every 20.196 um and the straps every 5.4 um.
      - Sign-off's DRC of the partition
    * - G6
      - The pin pieces rest on the top's M8 phase at both partition rows, which holds only because the rows sit a whole number of 10.8 um pitches apart. A partition 6.48 um taller would leave the north rows' VSS crossings in the gaps between pieces.
      - minor
-     - Not taken yet; the top's floorplan should stop unless both rows are in phase.
-     - None yet
+     - Taken. The top's floorplan stops unless every partition supply pin piece lies within 0.1 um of the centre of an M8 strap of its net. With the 5.4 um mesh both rows still sit a whole number of pitches apart.
+     - The top's floorplan stage
    * - G7
      - The integration notes mixed figures of the new and the previous grid.
      - minor
@@ -443,4 +443,53 @@ The spine's trees on the partition branch, the ECO's balance at SS and FF and th
      - Comments cited a build folder and study trials that no run record holds.
      - minor
      - Comments now cite ``top-branch`` and ``top-shared``.
+     - This review
+
+Review of the mesh and bump plan for the drop across the levels
+----------------------------------------------------------------
+
+The denser mesh, the partition's shorter pin pieces and wider register-file straps, and the centred bump array (integration notes, Power) were checked by a reviewer who had no part in them, against the requirements, the grid scripts, the technology LEF and the kit's DRC deck, by reading and hand calculation from the estimate's logs. No flow or sign-off run was made for the review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The drop across the levels meets 3% at one position of the bump array only. Moved 3 um in x, VSS reads 4.76%, the rails swapped give 3.72% on VDD and the other checkerboard 3.22%. The tolerance in y was never measured.
+     - serious
+     - The integration notes list every pad centre, the tolerance measured in x, the three positions that fail and the unmeasured y tolerance, so that the SoC's bump map can be checked against them.
+     - Integration notes, Power
+   * - P2
+     - The VSS margin of the estimate is 0.95 mV, less than its spread. About 5% more register-file power, or the other order of the register-file straps (2.91% and 3.05%), would use it up. Fed at the stacks, the top alone reads 2.501% on VSS, so "each level inside its share" holds only as sign-off feeds the levels.
+     - serious
+     - The 3% across the levels counts only as ``make ir-levels`` measures it on the rebuilt layout. The notes say which feed each share figure uses.
+     - ``make ir-levels`` on ``top-mesh``
+   * - P3
+     - The top's own M5-to-M8 stacks double in the spine and bars as well, where the stream heads cross to the crossbar slices on M6, and the estimate counted the M6 use over the partitions only.
+     - serious
+     - Judged at global route before the rebuild (run record "Mesh for the drop across the levels").
+     - Global route of ``top-mesh``
+   * - P4
+     - Comments of the top's grid said that M8 keeps its centre lines (the VDD centres moved), that the register-file straps take two columns of cuts (now three) and that the grid is as dense as the kit allows (the 5.4 um pitch comes from the pin phase).
+     - minor
+     - Comments corrected.
+     - This review
+   * - P5
+     - The design review's G5 entry gave 0.2 um on both sides of each register-file pair. The gaps differ from column to column, down to 0.198 um.
+     - minor
+     - Text corrected.
+     - Sign-off's DRC of the partition
+   * - P6
+     - The feed points count an M9 strap as fed when its centre lies within 8 um of the pad's, so up to 0.78 um of a strap's width can lie outside the pad.
+     - minor
+     - Stated in the integration notes. The pad covers most of each such strap, and the figures' sensitivity to position is given with them.
+     - Integration notes, Power
+   * - P7
+     - The change changes the assumed bump plan, which is part of the plan, and needs a record and a review entry.
+     - minor
+     - This section and the run record.
      - This review

@@ -3,11 +3,13 @@ set out_file $::env(OUT)
 
 # BUMP PADS
 # The SoC is assumed to feed M9 from a 16 um pad on a 50 um pitch for each
-# rail, VDD pads at (25 + 50i, 25 + 50j) um from the die's lower left corner
-# and VSS pads 25 um further in both directions.
+# rail. The pads of both rails form one array on a 25 um grid, centred on
+# the die with as many rows and columns as hold a whole pad. VDD takes the
+# sites whose row and column are both even, counted from the south-west
+# corner, and VSS those where both are odd, so each rail is a 50 um square
+# lattice and VSS sits 25 um from VDD in both directions.
 set pad_size 16.0
 set pad_pitch 50.0
-set offsets {VDD {25.0 25.0} VSS {50.0 50.0}}
 
 read_db $db_file
 set block [ord::get_db_block]
@@ -15,6 +17,14 @@ set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
+
+set step [expr {$pad_pitch / 2}]
+set columns [expr {int(floor(($die_width - $pad_size) / $step)) + 1}]
+set rows [expr {int(floor(($die_height - $pad_size) / $step)) + 1}]
+set x0 [expr {($die_width - ($columns - 1) * $step) / 2}]
+set y0 [expr {($die_height - ($rows - 1) * $step) / 2}]
+set offsets [list VDD [list $x0 $y0] VSS [list [expr {$x0 + $step}] [expr {$y0 + $step}]]]
+puts [format "pad array: %d columns from x %.2f um, %d rows from y %.2f um" $columns $x0 $rows $y0]
 
 # STRAPS
 proc straps {block net_name dbu} {

@@ -159,16 +159,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
-# M8 straps are at the layer's 2 um maximum width, and M9 matches them. M8
-# keeps its centre lines, because the partitions' supply pins are cut into
-# pieces centred on them.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 2.0
+# The register-file rows draw most of a partition's current at the die's
+# corners and along the mid channel, so both meshes are dense. M8 and M9
+# have a 2 um maximum width and need 1 um between straps this long. M8 takes
+# 1.7 um straps every 5.4 um per net, half the partitions' old pin pitch, so
+# that both partition rows stay a whole number of pitches apart and their pin
+# pieces stay under a strap of their net. M9 takes 2.0 um straps every 6.0 um
+# per net, so every 16 um pad lands on two or three straps of its net.
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # An M6 landing may be at most 0.64 um high, so V5 and V6 are single cuts,
 # each with its own M6 pad. V5 needs 11 nm of M6 on every side, which makes a
-# pad 54 nm square. The partitions' 0.216 um register-file straps take two
+# pad 54 nm square. The partitions' 0.312 um register-file straps take three
 # columns of cuts, and pads side by side must stand 40 nm apart (M6.S.2), so
 # the cuts repeat every 0.096 um, which leaves 42 nm between pads. The kit's
 # VIA78 array takes V7 because its M7 pad reaches 11 nm past the end cuts,

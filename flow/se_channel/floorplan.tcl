@@ -189,22 +189,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The 5.4 um straps are offset to keep about 0.3 um clear of the register-file pairs below.
+# The 5.4 um straps are offset to keep about 0.2 um clear of the register-file pairs below.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.242
 
 # Register-file straps
 # IR analysis draws each register file's current at the middle of its eleven
-# M4 supply stripes, which are only 0.096 um high. A pair of 0.216 um straps
-# centred on every macro takes it up through two bar vias a stripe, with no run
-# along M4. The straps run the core's full height, because a strap over a
-# macro alone would be an island, which the grid check rejects.
-set regfile_strap 0.216
+# M4 supply stripes, which are only 0.096 um high. A pair of straps centred on
+# every macro takes it up through two bar vias a stripe, with no run along M4.
+# The straps run the core's full height, because a strap over a macro alone
+# would be an island, which the grid check rejects. They are 0.312 um wide,
+# the widest that keep about 0.2 um from the 5.4 um straps, because the top
+# feeds each register file only through its stacks on these straps.
+set regfile_strap 0.312
 set regfile_gap 0.072
 set column_pitch [expr {[lindex $slot_x 2] - [lindex $slot_x 0]}]
 foreach slot {0 1} {
   set centre [expr {[lindex $slot_x $slot] + $macro_width / 2 - $core_margin}]
   add_pdn_stripe -grid core -layer M5 -width $regfile_strap -spacing $regfile_gap -pitch $column_pitch \
-    -offset [expr {$centre - $regfile_strap - $regfile_gap / 2}] -number_of_straps [expr {$per_row / 2}]
+    -offset [expr {$centre - ($regfile_strap + $regfile_gap) / 2}] -number_of_straps [expr {$per_row / 2}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -216,10 +218,10 @@ add_pdn_connect -grid regfile -layers {M4 M5}
 pdngen
 
 # M4 bars under the register-file straps
-# Each bar via leaves an M4 pad as wide as its strap (0.216 um) and as high
+# Each bar via leaves an M4 pad as wide as its strap (0.312 um) and as high
 # as the macro's supply stripe (0.096 um). The deck forbids an M4 shape
 # narrower than 0.481 um whose vertical width is an even multiple of the
-# 24 nm minimum (M4.W.3). A bar across the whole strap pair (0.504 um) on each
+# 24 nm minimum (M4.W.3). A bar across the whole strap pair (0.696 um) on each
 # stripe, inside the stripe and on its net, makes the pad wide enough. The
 # bar passes under the other net's strap with no cut.
 set strap_dbu [expr {round($regfile_strap * $dbu)}]
@@ -278,12 +280,12 @@ puts "M4 bars under register-file strap pairs: $bars"
 # each of its pin shapes. A strap that is one 140 um pin therefore takes its
 # share of 126 mA at the partition's centre line and carries it along 0.12 um
 # of M5 to the nearest M8 crossing. Each strap's pin is cut into pieces of up
-# to 10.8 um instead, each centred where an M8 strap of its net crosses at
+# to 5.4 um instead, each centred where an M8 strap of its net crosses at
 # the top, so the current enters at the crossings. The top's M8 straps repeat
-# every 10.8 um, and both partition rows sit at the same phase of that pitch
-# (VDD at 5.2 um and VSS at 2.0 um above the partition's lower edge).
-set mesh_pitch 10.8
-set mesh_phase {VDD 5.2 VSS 2.0}
+# every 5.4 um, and both partition rows sit at the same phase of that pitch
+# (VDD at 4.7 um and VSS at 2.0 um above the partition's lower edge).
+set mesh_pitch 5.4
+set mesh_phase {VDD 4.7 VSS 2.0}
 foreach {name phase} $mesh_phase {
   set bterm [$dbblock findBTerm $name]
   set straps {}

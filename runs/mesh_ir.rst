@@ -1,0 +1,88 @@
+Mesh for the drop across the levels
+===================================
+
+``make ir-levels`` read 9.26% on VDD and 9.00% on VSS against 3% on ``part-vt`` and ``top-rows``. It feeds each partition only where the top's M5-to-M8 stacks land and adds both levels' drops. Most of the drop lay at the top, 30 to 62 mV at the stacks over the register-file rows. The register files draw 80.7 of a partition's 88.8 mW, and their rows lie at the die's corners and along the mid channel. The assumed bump lattice started 25 um from the south-west corner, so it left no VDD pad above 275 um on a die 330 um high and no VSS pad within 50 um of the south and west edges. With M8 and M9 every 10.8 um per net, each pad fed one or two M9 straps, and each register file met one or two stacks of a net.
+
+Estimate
+--------
+
+We estimated candidates with the check's own scripts on scratch copies of the routed databases of ``part-vt`` and ``top-branch``, with the supply wiring rebuilt by each variant's grid script and the pins cut again where needed. Nothing was placed or routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - VDD across the levels
+     - VSS across the levels
+   * - Grid of ``top-branch``
+     - 9.27%
+     - 9.00%
+   * - Bump array centred, grid unchanged
+     - 5.09%
+     - 7.70%
+   * - M8 1.7 um and M9 2.0 um every 5.4 and 6.0 um, pins at 5.4 um, old bumps
+     - 4.70%
+     - 4.63%
+   * - Register-file straps 0.312 um alone, old bumps
+     - 8.89%
+     - 8.80%
+   * - Bumps centred, denser mesh and pins at 5.4 um
+     - 2.76%
+     - 3.02%
+   * - The same with 0.312 um register-file straps (chosen)
+     - 2.74%
+     - 2.86%
+
+The bumps remove the long run to the corner rows. The denser M8 halves the mesh's spreading and gives every register file three stacks a net, which also halves the partition's M5 run. The wider straps add cuts to each stack. As sign-off feeds the levels (pins tied at the top, whole pins held in the partition), the chosen change read 0.97% and 0.77% at the top and 0.26% and 0.34% in the partition. Fed at the stacks, the top alone read 2.37% and 2.50%.
+
+The margin is thin and depends on the bump plan (integration notes, Power). The other order of the register-file straps read 2.91% and 3.05%, the rails swapped 3.72% on VDD, and the array moved 3 um in x 4.76% on VSS. The review of the change (design review, P1 to P7) asked for the figure on the rebuilt layout before the 3% counts.
+
+Change
+------
+
+- Bumps: one array of 16 um pads on a 25 um grid centred on the die, VDD on the sites whose row and column are both even and VSS where both are odd (42 and 36 pads).
+- Top: M8 1.7 um straps every 5.4 um and M9 2.0 um every 6.0 um for each net, both within the kit's 2 um maximum and at its 1 um spacing.
+- Partition: supply pins cut into pieces of up to 5.4 um (VDD 4.7 um and VSS 2.0 um above the south edge), and register-file straps of 0.312 um, centred on each register file (design review G5).
+
+Both levels changed from the floorplan, because the partition's pins and views changed.
+
+Global route on the new grid
+----------------------------
+
+Before the rebuild, both levels were taken to global route in a scratch build. The top read the partition's views from its tree stage, with the register arrival of ``part-vt``, since the tree stage has no routed arrival to write. The top's floorplan reported ``partition supply pin pieces: 4784, each under an M8 strap of its net``, twice the count before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Overflow
+     - Layer beside the stacks
+     - Its resource
+     - Its usage
+     - Setup WNS
+   * - Partition, ``part-vt``
+     - 0
+     - M5
+     - 302,291
+     - 27.6%
+     - 0
+   * - Partition, new grid
+     - 0
+     - M5
+     - 299,112
+     - 27.9%
+     - 0
+   * - Top, ``top-shared``
+     - 0
+     - M6
+     - 1,248,445
+     - 6.3%
+     - -16.0 ps
+   * - Top, new grid
+     - 0
+     - M6
+     - 1,218,415
+     - 5.7%
+     - 0
+
+The top's M6 carries little at global route, so the doubled stacks in the spine and bars cost 2.4% of its M6 resource and no overflow. The bus-plan cuts carried 1,244 nets across the south spine cut (19.3% of its tracks), as before.
