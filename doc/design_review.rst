@@ -493,3 +493,57 @@ The denser mesh, the partition's shorter pin pieces and wider register-file stra
      - minor
      - This section and the run record.
      - This review
+
+Review of the ECO's partition hops
+----------------------------------
+
+The step of the top's ECO that takes drivers of nets across a partition twice as strong (runs record "Spine trees on the branch and clock trim", Partition hops) was checked by a reviewer who had no part in it, against the requirements and the ECO script, by reading, by hand calculation from the kit's Liberty and by scripts over the routed layout of ``top-hops`` and the netlists of ``top-rows`` and ``top-hops``. No flow, timing or sign-off run was made for the review. None of the fixes below is taken yet: the step and its comment are to be reworked together after the run from a clean checkout, so that the committed ECO stays the one that ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The step takes a net only when its pins' bounding box overlaps a partition by 20 um in both directions, so a net that runs straight over a partition is never taken. In ``top-hops``, 445 nets with a buffer of the sizes it takes run at least 20 um over a partition, and it misses 341 of them, 330 straight runs. The failing net's driver in ``top-rows`` (north bar to mid channel, 142.6 um over ``u_ch0``) is one of them.
+     - serious
+     - Select nets by the length of their global route over a partition, not by their pins.
+     - The vt stage's slew round and sign-off's slew check, until then
+   * - H2
+     - The 78 upsized buffers of ``top-hops`` drive the crossbar's registers around the corners of ``u_ch2`` and ``u_ch3``, and 76 have under 5 um of wire over a partition. The run record credited the step with the slew result.
+     - serious
+     - Run record corrected: one pin read 321.0 ps after the ECO's route and the vt stage cleared it.
+     - This review
+   * - H3
+     - The step reads cell positions before legalization, which moved cells by up to 72.8 um, and before the second repair round, whose 1,169 new buffers it never sees. Setup repair after it may undo its swaps.
+     - serious
+     - Run the selection in the round on global routes, or estimate nets over a partition with M6 and M7 resistance and capacitance so that slew repair sees them.
+     - None yet
+   * - H4
+     - Inverters and other gates are never taken. The one pin left over the limit after the ECO's route in ``top-hops`` was on an INVx3 routed 142.6 um over ``u_ch3``.
+     - minor
+     - Map inverters as well, checked against the Liberty.
+     - The vt stage's slew round, until then
+   * - H5
+     - Nets with several loads on the partitions' spine edges (such as the return bus's fan-out) span the spine, not a partition, and are not taken. 25 of the 26 such nets routed at least 20 um over a partition are missed.
+     - minor
+     - As H1.
+     - None yet
+   * - H6
+     - 526 of the 642 nets that pass the test have under 5 um of wire over a partition. The cost is small: about 1 uW of leakage, 3.4 um2 and 34 fF of input load for the 78 in ``top-hops``.
+     - minor
+     - As H1.
+     - None needed
+   * - H7
+     - The step logs only a count, does not check the result of each swap and bypasses the resizer's don't-use and don't-touch lists.
+     - minor
+     - Log each instance with both masters and its length over the partition, and stop on a failed swap.
+     - None yet
+   * - H8
+     - The comment and commit text give 142 um as the wire over ``u_ch0`` (it is the driver-to-load distance) and say that such nets run on M6 and M7 (the upsized nets run on M3 to M5).
+     - minor
+     - With H1, so that the committed ECO stays the one that ran.
+     - None yet

@@ -51,7 +51,12 @@ The vt stage took its driver to SLVT, which left 323.6 ps in sign-off. A stronge
 
     partition hops: 78 drivers taken twice as strong
 
-In ``top-hops`` no pin is over the slew limit at the end of the vt stage or in sign-off.
+In ``top-hops`` no pin is over the slew limit at the end of the vt stage or in sign-off. A later review of the step (design review, H1 to H8) found that it did not cause that result. It selects a net by its pins' bounding box, which must overlap a partition by 20 um in both directions, so a net that runs straight over a partition is never taken. The 78 buffers it upsized drive the crossbar's registers from the spine to the south bar, around the corners of ``u_ch2`` and ``u_ch3``, and 76 of them have under 5 um of wire over a partition. The north bar's BUFx3 bank, to which the failing net of ``top-rows`` belonged, kept its masters. After the ECO's route one pin still read 321.0 ps (an INVx3 routed 142.6 um over ``u_ch3``), and the vt stage's slew round cleared it with one driver swap::
+
+    before swaps: setup -21.5 ps, hold 21.6 ps at SS and 5.3 ps at FF, 1 nets over the slew limit
+    slew round 1: 1 nets over the limit, 1 drivers swapped
+
+``top-hops`` passes the slew limit because its ECO route came out differently from that of ``top-rows`` and because of that swap.
 
 Runs
 ----
