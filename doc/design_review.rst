@@ -461,7 +461,7 @@ The denser mesh, the partition's shorter pin pieces and wider register-file stra
    * - P1
      - The drop across the levels meets 3% at one position of the bump array only. Moved 3 um in x, VSS reads 4.76%, the rails swapped give 3.72% on VDD and the other checkerboard 3.22%. The tolerance in y was never measured.
      - serious
-     - The integration notes list every pad centre, the tolerance measured in x, the three positions that fail and the unmeasured y tolerance, so that the SoC's bump map can be checked against them.
+     - The integration notes list every pad centre and the tolerance, so that the SoC's bump map can be checked against them. The y tolerance was then measured in the same way: 1.3 um either way and 3 um north pass (at most 2.73% and 2.97%), 3 um south gives 3.24% on VSS.
      - Integration notes, Power
    * - P2
      - The VSS margin of the estimate is 0.95 mV, less than its spread. About 5% more register-file power, or the other order of the register-file straps (2.91% and 3.05%), would use it up. Fed at the stacks, the top alone reads 2.501% on VSS, so "each level inside its share" holds only as sign-off feeds the levels.

@@ -35,7 +35,7 @@ We estimated candidates with the check's own scripts on scratch copies of the ro
 
 The bumps remove the long run to the corner rows. The denser M8 halves the mesh's spreading and gives every register file three stacks a net, which also halves the partition's M5 run. The wider straps add cuts to each stack. As sign-off feeds the levels (pins tied at the top, whole pins held in the partition), the chosen change read 0.97% and 0.77% at the top and 0.26% and 0.34% in the partition. Fed at the stacks, the top alone read 2.37% and 2.50%.
 
-The margin is thin and depends on the bump plan (integration notes, Power). The other order of the register-file straps read 2.91% and 3.05%, the rails swapped 3.72% on VDD, and the array moved 3 um in x 4.76% on VSS. The review of the change (design review, P1 to P7) asked for the figure on the rebuilt layout before the 3% counts.
+The margin is thin and depends on the bump plan (integration notes, Power). The other order of the register-file straps read 2.91% and 3.05%, the rails swapped 3.72% on VDD, and the array moved 3 um in x 4.76% on VSS. Moved in y, it read at most 2.73% and 2.97% within 1.3 um either way and at 3 um north, and 3.24% on VSS at 3 um south. The review of the change (design review, P1 to P7) asked for the figure on the rebuilt layout before the 3% counts.
 
 Change
 ------
