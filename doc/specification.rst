@@ -273,7 +273,7 @@ Leaf balance after routing
   Estimated wires put the top's leaves within 31 ps of each other, while the routed spine registers spread from 624 to 708 ps (late arrivals at SS, run ``top-eco-2``): the early leaves came in up to 50 ps earlier than estimated, the late ones about as estimated. Routed, the northern partition pins also came 18 ps before the southern ones at SS (run ``top-shared``), because the southern row's clock nets carried more wire. The ECO therefore first takes the cells that feed only the later pins one Vt flavour faster, one at a time, while that narrows the pins' spread at the worse of SS and FF, and then pads the spine's leaf drivers once more on the extracted wires, with BUFx2 pads, towards the same per-leaf targets counted from the partition pins' routed arrival and without the early offset. The targets are taken at SS and at FF, and each leaf gets the whole number of pads that brings the worse of its two errors nearest to zero. TT gets no target of its own, since the TT delay of a clock stage lies within 2% of 0.39 times its SS delay plus 0.59 times its FF delay, for cells and wires alike (stages over 3 ps from the 1st to the 99th percentile, run ``top-branch``). A leaf's TT error therefore follows its SS and FF errors and is judged by the clock check. Every round measures all leaves again, because a pad also moves its siblings, and counts pads at the delay measured in the round before at each corner. The tree aims 25 ps early so that this step only has to add delay, and a leaf that is later than its target at both corners keeps its time. The ECO aims 8 ps late, because the vt stage can bring a late leaf in without new wires but cannot delay an early one. The clock nets are then routed again with every other net, so the routed figures differ from the ECO's by the variance of that route.
 
 Clock trim
-  After the ECO's route, every clock wire is drawn again, and leaves moved by up to 23 ps against their partners (run ``top-branch``). The vt stage therefore first gives a clock net over 55 ps of slew at SS a faster driver and evens out the partition pins again as the ECO does, and then measures every spine leaf on extracted wires at SS and FF against the same targets and takes a leaf that is still late one flavour faster, cell by cell along its own pads and its driver (RVT to LVT to SLVT), as far as brings the worse of its two errors nearest zero. The flavours share their layout, so no wire changes. A swap that takes hold at the leaf's registers under the vt stage's margin is taken back.
+  After the ECO's route, every clock wire is drawn again, and leaves moved by up to 23 ps against their partners (run ``top-branch``). The vt stage therefore first gives a clock net over 55 ps of slew at SS a faster driver and evens out the partition pins again as the ECO does, and then measures every spine leaf on extracted wires at SS and FF against the same targets and takes a leaf that is still late one flavour faster, cell by cell along its own pads and its driver (RVT to LVT to SLVT), as far as brings the worse of its two errors nearest zero. The flavours share their layout, so no wire changes. Where those swaps take hold at the leaf's registers under the vt stage's margin, the leaf takes the largest smaller number of them that keeps the margin, or none.
 
 The insertion delay that this structure reaches follows from its stages. In the partition, the port, the root, three tree levels and the leaf driver cost 40 to 55 ps each at SS, about 300 ps to the earliest register, and the pads to the target add about 30 ps. Routed (run ``part-route-3``), the partition's registers see 283 to 337 ps at SS (mean 307 ps, skew 55 ps), 203 to 245 ps at TT and 155 to 193 ps at FF, against 411 to 465 ps at SS for the first partition route. At the top, the root, the trunk to the middle stop, the branch and the tap bring the partition pins to 366 to 371 ps at SS on estimated wires and 360 to 365 ps routed (late arrival, run ``top-hops``), and the spine registers sit at that plus the partition's register arrival, 612 to 674 ps routed (the middle of early and late arrival, ``top-hops``), against 931 to 1,016 ps for the first top route. Half of the first figure would need two fewer stages in the partition and a shorter path from the top's clock pin to the partition pins, which are up to 300 um away.
 

@@ -224,6 +224,7 @@ if {[info exists vt_clock_trim] && $vt_clock_trim} {
     set late {SS 0.0 FF 0.0}
     set swapped_before {}
     set undone 0
+    set partial 0
     dict for {leaf entry} $leaves {
       lassign $entry input sinks
       set errors {}
@@ -244,20 +245,31 @@ if {[info exists vt_clock_trim] && $vt_clock_trim} {
         }
       }
       if {$best == 0} continue
+
+      # A leaf whose whole trim breaks the hold margin takes the largest
+      # smaller one that keeps it. Taken back whole, one such leaf stayed
+      # 32.5 ps from a partition register across a scan port (part-mesh).
       set hold_before [leaf_hold $leaf $sinks]
-      set masters {}
-      foreach inst [lrange $free 0 $best-1] {
-        lappend masters $inst [[$inst getMaster] getName]
-        $inst swapMaster [$db findMaster [faster [[$inst getMaster] getName]]]
-      }
-      set hold_after [leaf_hold $leaf $sinks]
-      if {$hold_after < $vt_hold_margin && $hold_after < $hold_before} {
+      for {set count $best} {$count > 0} {incr count -1} {
+        set masters {}
+        foreach inst [lrange $free 0 $count-1] {
+          lappend masters $inst [[$inst getMaster] getName]
+          $inst swapMaster [$db findMaster [faster [[$inst getMaster] getName]]]
+        }
+        set hold_after [leaf_hold $leaf $sinks]
+        if {$hold_after >= $vt_hold_margin || $hold_after >= $hold_before} break
         foreach {inst master} $masters {
           $inst swapMaster [$db findMaster $master]
         }
+      }
+      if {$count == 0} {
         incr undone
         continue
       }
+      if {$count < $best} {
+        incr partial
+      }
+      set best $count
       foreach {inst master} $masters {
         set name [$inst getName]
         if {[dict exists $swaps $name]} {
@@ -270,9 +282,9 @@ if {[info exists vt_clock_trim] && $vt_clock_trim} {
       dict set trimmed $leaf 1
     }
     set before $arrivals
-    puts [format "clock trim round %d: %d leaves, up to %.1f ps early and %.1f ps late at SS, %.1f and %.1f at FF, gain %.1f and %.1f ps a swap, %d leaves trimmed, %d taken back for hold" \
+    puts [format "clock trim round %d: %d leaves, up to %.1f ps early and %.1f ps late at SS, %.1f and %.1f at FF, gain %.1f and %.1f ps a swap, %d leaves trimmed (%d in part), %d taken back for hold" \
       $round [dict size $leaves] [dict get $early SS] [dict get $late SS] [dict get $early FF] [dict get $late FF] \
-      [dict get $gain SS] [dict get $gain FF] [expr {[llength $swapped_before] / 2}] $undone]
+      [dict get $gain SS] [dict get $gain FF] [expr {[llength $swapped_before] / 2}] $partial $undone]
     if {[llength $swapped_before] == 0} break
   }
   puts "clock trim: [dict size $trimmed] leaves trimmed, [dict size $swaps] cells swapped"
