@@ -364,9 +364,9 @@ CHECKS_$(TOP) := clock-check-$(TOP) flat-timing port-timing ir-levels
 CHECKS_rtl := xreset mutant-proofs
 CHECK_GROUPS := layout-$(PARTITION) layout-$(TOP) $(PARTITION) $(TOP) rtl
 
-# $(1) level
+# $(1) level, $(2) levels whose judgment it reads
 define judge_rule
-judge-$(1): finish-$(1)
+judge-$(1): finish-$(1) $(2)
 	@mkdir -p $$(SIGNOFF_OUT)
 	@rm -f $$(SIGNOFF_OUT)/$(1).status
 	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) --out $$(SIGNOFF_OUT)/$(1) $$(SIGNOFF_FLAGS); \
@@ -379,7 +379,10 @@ checks-$(1): $(2)
 	@rm -f $$(SIGNOFF_OUT)/checks-$(1).status
 	$$(MAKE) -k $$(CHECKS_$(1)); echo $$$$? > $$(SIGNOFF_OUT)/checks-$(1).status
 endef
-$(foreach block,$(BLOCKS),$(eval $(call judge_rule,$(block))))
+# The top's judgment reads the partition's, whose run empties its folder
+# first, so the two never run side by side.
+$(eval $(call judge_rule,$(PARTITION),))
+$(eval $(call judge_rule,$(TOP),judge-$(PARTITION)))
 $(eval $(call checks_rule,layout-$(PARTITION),finish-$(PARTITION)))
 $(eval $(call checks_rule,layout-$(TOP),finish-$(TOP)))
 $(eval $(call checks_rule,$(PARTITION),judge-$(PARTITION)))

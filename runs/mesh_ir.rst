@@ -86,3 +86,50 @@ Before the rebuild, both levels were taken to global route in a scratch build. T
      - 0
 
 The top's M6 carries little at global route, so the doubled stacks in the spine and bars cost 2.4% of its M6 resource and no overflow. The bus-plan cuts carried 1,244 nets across the south spine cut (19.3% of its tracks), as before.
+
+Run from a clean checkout
+-------------------------
+
+Both levels were then built and judged by one ``make -j4 signoff SIGNOFF_JOBS=6 CHECK_THREADS=2 SIGNOFF_FLAGS=--record`` from a clean clone of ``8bf3a33``, with the flow's threads at 8 for the partition and 10 for the top (runs ``part-mesh`` and ``top-mesh``). It took 3 h 25 min to the last check. Sign-off gave SIGNOFF PASS at both levels, and every own check passed except the top's clock check at SS, where one register pair across a partition port stood 32.5 ps apart::
+
+    FAIL u_ch0/scan_in[0]: u_pass.north_data[371]_reg/CLK at 665.6 ps and u_ch0/u_chctl.operand[51]_reg/CLK at 633.2 ps, 32.5 ps apart, limit 30.0 ps
+    boundary: 4668 port pins with register pairs, 7128 pairs, 1 over 30.0 ps, worst 32.5 ps at u_ch0/scan_in[0]
+
+The drop across the levels now meets 3%, close to the estimate::
+
+    ir_levels: worst VDD 2.75% across the levels, limit 3.00%
+    ir_levels: worst VSS 2.87% across the levels, limit 3.00%
+
+The VSS figure has 0.9 mV of margin, and it depends on the bump plan as the integration notes give it.
+
+Partial trim
+------------
+
+The late spine register sat on a leaf that the vt stage's clock trim had taken back whole, because its full trim took hold at the leaf's registers under the 8 ps margin. 117 leaves were taken back so in the first round, and the latest leaf stayed 37.2 ps late at SS. The trim now tries fewer swaps before it gives a leaf up, down to one. On the same routed top, read by the vt stage on extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - vt stage on ``top-mesh``'s ECO
+     - Whole trims only
+     - Partial trims
+   * - Leaves trimmed (in part)
+     - 684
+     - 725 (78)
+   * - Taken back for hold, first round
+     - 117
+     - 21
+   * - Latest leaf at SS, ps late
+     - 37.2
+     - 12.6
+   * - Latest leaf at FF, ps late
+     - 14.2
+     - 9.6
+   * - Setup at SS, ps
+     - 14.9
+     - 19.6
+   * - Hold at SS and FF, ps
+     - 17.5 and 8.0
+     - 20.3 and 8.4
+
+The change is ``d76ce4b``. The same clone was brought to it and ``make -j4 signoff`` was run again with the same settings. The partition's vt stage ran again, because its script changed, and wrote a byte-identical database, so the partition's finish, views and the top's stages up to its ECO stood from the first start. The top's vt stage, finish and GDS ran again, and both levels and every own check were judged again (run ``top-trim``).
