@@ -226,8 +226,8 @@ The grid of both levels changed after the closing pass (runs record "IR drop at 
    * - G1
      - The partition's supply pins are 10.8 um pieces, and its own analysis holds each whole piece at the supply, while the top feeds a piece only under its 2 um M8 crossing. The M5 run from a crossing to a register file carries 92% of the register file's current and is counted at neither level, about 10 mV on VDD and 13 mV on VSS in a one-dimensional estimate, so the 3% of each rail is not shown across the levels.
      - serious
-     - Measured, not yet fixed. ``make ir-levels`` feeds each partition only where the top's stacks land and adds the levels' drops: 9.26% VDD and 9.00% VSS in ``top-rows``, most of it at the top under the register-file rows, far from the assumed bumps. A grid and bump-plan change is estimated at 2.74% VDD and 2.86% VSS across the levels, with each level inside its share: the assumed bump array centred on the die, M8 straps of 1.7 um every 5.4 um and M9 straps of 2.0 um every 6.0 um per net, the partition's supply pins cut into 5.4 um pieces and its register-file straps widened to 0.312 um. It changes the partition's pins and views, so both levels are rebuilt from the floorplan. It is now in the flow, and the rebuilt layout has not been measured yet (runs record "Mesh for the drop across the levels").
-     - ``ir-levels`` in the pending list; ``make ir-levels``
+     - Fixed. ``make ir-levels`` feeds each partition only where the top's stacks land and adds the levels' drops. It read 9.26% VDD and 9.00% VSS in ``top-rows``, most of it at the top under the register-file rows, far from the assumed bumps. The assumed bump array is now centred on the die, M8 straps are 1.7 um every 5.4 um and M9 straps 2.0 um every 6.0 um per net, the partition's supply pins are cut into 5.4 um pieces and its register-file straps are 0.312 um wide (runs record "Mesh for the drop across the levels"). Across the levels the drop is 2.75% VDD and 2.87% VSS in ``top-mesh``.
+     - ``make ir-levels`` on ``top-mesh``
    * - G2
      - The top was first described with estimates only.
      - minor

@@ -3,7 +3,7 @@ Capuchin-SE integration notes
 
 Capuchin-SE is delivered to the SoC as one hard block, ``capuchin_se``, placed between L2 and its DSP core. L2 and the incoming fill bus meet it on the north edge. The core, the load-store unit and the outgoing fill bus meet it on the south edge. Inside, four hardened partitions ``se_channel`` sit around a spine of top-level logic, and the SoC sees none of that structure. The ports and their behaviour are specified in the interface document, and the rules below are the ones that the SoC, L2 and the load-store unit must keep.
 
-Every figure names the run that gave it. The current layout is that of runs ``part-vt`` and ``top-hops`` (runs records "Vt swap and edge strips" and "Spine trees on the branch and clock trim"): the partition from the release databases with the vt stage added, and the top from its tree stage with the spine's trees on the partition branch. Sign-off gives SIGNOFF PASS at both levels, and the project's own clock check passes at both levels, but the IR drop across the levels, measured by ``make ir-levels``, is 9.3% against 3%. The design is therefore not signed off. Where a figure is older, the section names its run.
+Every figure names the run that gave it. The current layout is that of runs ``part-mesh`` and ``top-trim`` (runs record "Mesh for the drop across the levels"), built by ``make signoff`` from a clean clone, with the top's vt stage run again for a partial clock trim. Sign-off gives SIGNOFF PASS at both levels, and the project's own checks pass at both levels, the IR drop across the levels (``make ir-levels``) included. Where a figure is older, the section names its run.
 
 Outline and pins
 ----------------
@@ -62,7 +62,7 @@ Clock
 
 Port timing is counted from the mean clock arrival at the top's own registers, which hold every functional port. This mean is the block's insertion delay as the SoC sees it. The SoC's tree must clock the registers on the other side of every port at the same time, so it must reach ``clk`` early by that insertion delay at every corner. A difference between the two arrivals comes straight out of the port budgets below.
 
-The figures in this section are from ``make clock-check`` on both levels read flat in run ``top-hops``.
+The figures in this section are from ``make clock-check`` on both levels read flat in run ``top-trim``.
 
 .. list-table::
    :header-rows: 1
@@ -72,27 +72,27 @@ The figures in this section are from ``make clock-check`` on both levels read fl
      - TT
      - FF
    * - mean arrival at the top's 6,351 registers (ps), the reference for port timing
-     - 633.0
-     - 468.3
-     - 371.5
+     - 631.2
+     - 466.0
+     - 369.0
    * - spread of the top's registers (ps)
-     - 611.7 to 673.9
-     - 450.6 to 492.9
-     - 353.3 to 391.4
+     - 609.7 to 667.6
+     - 451.7 to 491.6
+     - 354.4 to 392.4
    * - spread of the partitions' registers (ps)
-     - 609.2 to 665.5
-     - 452.6 to 494.2
-     - 356.5 to 395.2
+     - 607.1 to 666.6
+     - 451.3 to 495.3
+     - 356.6 to 396.0
    * - slew at the ``clk`` pin (ps)
      - 23.7
      - 15.7
      - 11.8
    * - register pairs across the partition ports over 30 ps, of 7,128
-     - 0 (worst 27.5)
-     - 0 (worst 15.2)
-     - 0 (worst 19.3)
+     - 0 (worst 25.5)
+     - 0 (worst 14.8)
+     - 0 (worst 18.7)
 
-The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in run ``top-hops`` (40.9 ps at SS, 24.6 ps at TT, 18.2 ps at FF).
+The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in run ``top-trim`` (34.0 ps at SS, 23.6 ps at TT, 19.8 ps at FF).
 
 The SDC models the driver of ``clk`` as a ``BUFx2``. The pin drives one BUFx24 beside it, the root of the top's trunk, so its slew stays under 25 ps at SS. The SoC's clock driver must give 60 ps or less at ``clk``, into 2.40 fF at SS, the pin capacitance of the top's timing view (run ``top-branch``).
 
@@ -148,7 +148,7 @@ Every functional port is registered in the spine or in one of the bars, with at 
 
 Every input is driven by a ``BUFx2`` and every output carries 5 fF in the analysis. A weaker driver or a heavier load in the SoC takes slack away.
 
-The worst slack of each interface in run ``top-hops`` is below, from sign-off's slack for each endpoint (``make port-timing``, which prints this table). An input counts the endpoints whose worst path starts at one of its ports, and an output the ports themselves. Hold is the worse of SS and FF. These figures depend on the top's clock tree and will change with it.
+The worst slack of each interface in run ``top-trim`` is below, from sign-off's slack for each endpoint (``make port-timing``, which prints this table). An input counts the endpoints whose worst path starts at one of its ports, and an output the ports themselves. Hold is the worse of SS and FF. These figures depend on the top's clock tree and will change with it.
 
 .. list-table::
    :header-rows: 1
@@ -159,41 +159,41 @@ The worst slack of each interface in run ``top-hops`` is below, from sign-off's 
      - Hold in (ps)
      - Hold out (ps)
    * - L2
-     - 22.8
-     - 60.6
-     - 26.4
-     - 147.2
+     - 32.5
+     - 27.6
+     - 25.2
+     - 122.9
    * - fill bus
-     - 23.8
-     - 64.9
-     - 21.9
-     - 93.6
+     - 27.8
+     - 127.3
+     - 29.8
+     - 97.7
    * - descriptors
-     - 205.7
-     - 473.1
-     - 26.5
-     - 66.4
+     - 219.4
+     - 447.8
+     - 23.0
+     - 67.8
    * - operands
-     - 76.3
-     - 351.6
-     - 17.1
-     - 53.1
+     - 91.5
+     - 353.0
+     - 11.1
+     - 54.0
    * - stores
-     - 38.6
-     - 337.4
-     - 28.1
-     - 60.3
+     - 116.9
+     - 334.2
+     - 31.8
+     - 57.7
    * - scan, in ``func``
-     - 230.7
-     - 123.7
-     - 15.5
-     - 164.9
+     - 219.3
+     - 105.8
+     - 16.2
+     - 155.0
 
-Inputs that start no endpoint's worst path, whose own slack is therefore not in the table: setup at SS ``op0_req_advance``, ``op1_req_advance``; hold at SS ``op1_req_advance``; hold at FF ``op1_req_advance``.
+Inputs that start no endpoint's worst path, whose own slack is therefore not in the table: setup at SS ``op0_req_advance``, ``op1_req_advance``; hold at SS ``l2_ret_tag[6]``, ``op1_req_advance``; hold at FF ``l2_ret_tag[6]``, ``op1_req_advance``.
 
-In ``shift`` the worst setup slack at the ports is 6.33 ns (``st_ack``) and the worst hold slack is 39.6 ps (``l2_ret_valid``), both at SS.
+In ``shift`` the worst setup slack at the ports is 6.38 ns (``pt_in_data[476]``) and the worst hold slack is 45.1 ps (``pt_in_data[287]``), both at SS.
 
-``rst_n`` meets its recovery check with 684.1 ps to spare at SS (2 endpoints, worst ``u_reset_sync.u_second/SETN``). No removal or hold check starts at ``rst_n``.
+``rst_n`` meets its recovery check with 683.1 ps to spare at SS (2 endpoints, worst ``u_reset_sync.u_second/SETN``). No removal or hold check starts at ``rst_n``.
 
 Reset
 -----
@@ -226,7 +226,7 @@ Pass-through
 
 The fill bus from L2 to L1D passes through the block on two registers, one in the north bar and one in the south bar. A beat on ``pt_in`` in cycle t appears on ``pt_out`` in cycle t + 2 and is captured downstream at edge t + 3, so the bus takes 3 cycles against the load-store team's limit of 4. Beats keep their order and one can be taken on every cycle. ``pt_out_data`` is defined only while ``pt_out_valid`` is high. Both registers are clock-gated by the valid bit, the north one in groups of 64 bits.
 
-The testbench measured a latency of exactly 3 cycles on every beat, on the RTL (``FIGURE pass_latency`` in the release run) and on the routed netlists of both levels (``make gate-latency`` in run ``top-hops``). Each side of the bus has an outside delay of 530 ps, and the worst slacks at its ports are in the port timing table. The route from the north bar to the south bar is inside the top's figures and is not reported on its own.
+The testbench measured a latency of exactly 3 cycles on every beat, on the RTL (``FIGURE pass_latency`` in the release run) and on the routed netlists of both levels (``make gate-latency`` in run ``top-trim``). Each side of the bus has an outside delay of 530 ps, and the worst slacks at its ports are in the port timing table. The route from the north bar to the south bar is inside the top's figures and is not reported on its own.
 
 Scan
 ----
@@ -234,8 +234,8 @@ Scan
 The block has 32 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through spine segment k and then through chain k mod 8 of partition k / 8. Every flop but the first stage of the reset synchronizer is a scan flop, and every clock gate takes ``scan_en`` as its test enable. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` high. Capture runs at the functional clock and is timed as ``func``.
 
 - The chains hold 1,293 to 1,295 flops at the top and 1,095 to 1,096 in each partition, against a limit of 1,600.
-- The scan shift simulation passes on all 32 chains of the top's routed netlist with the partitions' routed netlist inside, and on the 8 chains of the partition (``make scan-sim`` in runs ``top-hops`` and ``part-vt``).
-- In ``shift`` at the ports, setup has 6.33 ns of slack at SS and hold 39.6 ps (``l2_ret_valid``), and inside the block sign-off's hold meets in ``shift`` at every corner (+8.1 ps at FF), all in run ``top-hops``.
+- The scan shift simulation passes on all 32 chains of the top's routed netlist with the partitions' routed netlist inside, and on the 8 chains of the partition (``make scan-sim`` in runs ``top-trim`` and ``part-mesh``).
+- In ``shift`` at the ports, setup has 6.38 ns of slack at SS and hold 45.1 ps (``pt_in_data[287]``), and inside the block sign-off's hold meets in ``shift`` at every corner (+8.4 ps at FF), all in run ``top-trim``.
 
 ``scan_en`` is held constant by case analysis in each mode (0 in ``func``, 1 in ``shift``), so sign-off times no change of ``scan_en``. The top fans it out through a buffer tree to the spine and the four partitions. ``make scan-enable-timing`` lifts the case and times the tree flat with both levels' parasitics at SS (run ``top-branch``). ``scan_en`` must change at least 2.64 ns before a ``clk`` edge at the pin and no sooner than 0.61 ns after one, over 45,038 scan-enable pins. A change of ``scan_en`` therefore needs at least 3.25 ns between the ``clk`` edges around it, which shift at 100 MHz gives. At 850 MHz that is more than two periods, so the switch between shift and capture needs a gap in the clock.
 
@@ -262,22 +262,22 @@ The 3% static IR drop of each rail is shared as 2.5% for the top and 0.5% for th
      - Value
      - Run
    * - Block power at TT, partitions included
-     - 384.4 mW
-     - ``top-hops``
+     - 384.8 mW
+     - ``top-trim``
    * - Partition power at TT, register files included
      - 88.8 mW
-     - ``part-vt``
+     - ``part-mesh``
    * - Top's static IR drop in sign-off, limit 2.5%
-     - VDD 1.59%, VSS 1.60%
-     - ``top-hops``
+     - VDD 0.90%, VSS 0.72%
+     - ``top-trim``
    * - Partition's static IR drop in sign-off, limit 0.5%
-     - VDD 0.23%, VSS 0.35%
-     - ``part-vt``
+     - VDD 0.26%, VSS 0.34%
+     - ``part-mesh``
    * - Static IR drop across the levels (``make ir-levels``), limit 3%
-     - VDD 9.26% (``u_ch1``), VSS 9.00% (``u_ch2``)
-     - ``top-hops``
+     - VDD 2.75% (``u_ch1``), VSS 2.87% (``u_ch0``)
+     - ``top-trim``
 
-The power comes from the activity of the testbench's workload run (seed 1, 4,347 cycles at 1.176 ns, with the four streams filling at 1.0 line per cycle and 1,305 stores). Sign-off's analysis of the top ties all supply pin shapes of a partition together, as if the partition's grid had no resistance, and the partition's own analysis holds each whole pin at the supply. ``make ir-levels`` feeds each partition only where the top's M5-to-M8 stacks land and adds the two levels' drops. The top then drops 30 to 62 mV at the stacks over the partitions' register-file rows, because the assumed bump plan leaves no VDD pad above 275 um and no VSS pad within 50 um of the south and west edges. This is the open item below.
+The power comes from the activity of the testbench's workload run (seed 1, 4,347 cycles at 1.176 ns, with the four streams filling at 1.0 line per cycle and 1,305 stores). Sign-off's analysis of the top ties all supply pin shapes of a partition together, as if the partition's grid had no resistance, and the partition's own analysis holds each whole pin at the supply. ``make ir-levels`` feeds each partition only where the top's M5-to-M8 stacks land and adds the two levels' drops. The top drops 12 to 18 mV at the stacks over the partitions and the partition 2.6 mV, so VSS has 0.9 mV of margin at ``u_ch0``. The figure holds only for the bump plan above.
 
 Estimates
 ---------
@@ -297,6 +297,4 @@ Views
 Open items
 ----------
 
-The miss that concerns integration, from runs ``part-vt`` and ``top-hops``:
-
-- Static IR drop across the levels: VDD 9.26% and VSS 9.00% against 3% (``make ir-levels``). Each level meets its own share in sign-off. A grid and bump-plan change is estimated at 2.74% VDD and 2.86% VSS across the levels, with each level inside its share: the assumed bump array centred on the die, M8 straps of 1.7 um every 5.4 um and M9 straps of 2.0 um every 6.0 um per net, the partition's supply pins cut into 5.4 um pieces and its register-file straps widened to 0.312 um. It changes the partition's pins and views, so both levels are rebuilt from the floorplan. It is now in the flow, and the rebuilt layout has not been measured yet (runs record "Mesh for the drop across the levels").
+None of the targets is missed in runs ``part-mesh`` and ``top-trim``. The drop across the levels has 0.9 mV of margin on VSS, so it rests on the bump plan that the Power section gives.

@@ -133,3 +133,59 @@ The late spine register sat on a leaf that the vt stage's clock trim had taken b
      - 20.3 and 8.4
 
 The change is ``d76ce4b``. The same clone was brought to it and ``make -j4 signoff`` was run again with the same settings. The partition's vt stage ran again, because its script changed, and wrote a byte-identical database, so the partition's finish, views and the top's stages up to its ECO stood from the first start. The top's vt stage, finish and GDS ran again, and both levels and every own check were judged again (run ``top-trim``).
+
+The first judgment of this second pass ran both levels' sign-off side by side, because the top's judgment did not wait for the partition's. The partition's run empties its folder first, so the top read no judged partition: its ``levels`` check failed on ``se_channel: no run of its own has judged this GDS`` and its power read 29.6 mW. ``make signoff`` now runs the top's judgment after the partition's (``e632c94``), and the third pass, in the same clone with ``SIGNOFF_JOBS=8``, judged both levels again and ran every own check. It ended with every group at exit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``part-mesh``
+     - ``top-mesh``
+     - ``top-trim``
+   * - Sign-off
+     - SIGNOFF PASS (27)
+     - SIGNOFF PASS (28)
+     - SIGNOFF PASS (28)
+   * - Setup at SS (ps)
+     - +11.2
+     - +14.9
+     - +27.6
+   * - Hold at SS and FF (ps)
+     - +30.0 and +4.5
+     - +17.5 and +8.0
+     - +20.3 and +8.4
+   * - IR drop in sign-off, VDD and VSS
+     - 0.26% and 0.34%
+     - 0.90% and 0.72%
+     - 0.90% and 0.72%
+   * - IR drop across the levels, VDD and VSS
+     - 
+     - 2.75% and 2.87%
+     - 2.75% and 2.87%
+   * - Register pairs across the partition ports over 30 ps at SS, TT and FF
+     - 
+     - 1, 0 and 0 (worst 32.5 ps)
+     - 0, 0 and 0 (worst 25.5, 14.8 and 18.7 ps)
+   * - Flat timing: setup at SS, hold at SS and FF (ps)
+     - 
+     - +11.2; +17.5 and +4.5
+     - +11.2; +20.3 and +4.5
+   * - Worst slew (ps, limit 320)
+     - 230.8
+     - 304.3
+     - 304.3
+   * - Placed cells
+     - 38,166
+     - 42,240
+     - 42,240
+   * - SLVT share
+     - 3.6%
+     - 3.3%
+     - 3.6%
+   * - Power at TT (mW)
+     - 88.8
+     - 384.8
+     - 384.8
+
+Scan shift (8 and 32 chains), the floorplan and scan rules, gate-level latency (7 and 3 cycles), the four-state reset and the mutant proofs passed in both passes. The top's sign-off DRC ran on 204 of its 1,020 windows and the partition's on 36 of 150, as sign-off samples them. The hold buffers are 2,666 in the partition's netlist and 2,885 inserted by the top's repairs. Not run: a make signoff from a clean clone of ``e632c94`` itself. Its stages other than the top's vt stage and after are those of the first pass, which make reused because their inputs were unchanged in content.

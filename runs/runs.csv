@@ -41,3 +41,6 @@ top-branch,f7e42ae,capuchin_se,finish,10.1,0.0,6.2,0,0,6271,42049,branch-fed par
 top-shared,before 4ccb4a5,capuchin_se,finish,16.0,0.0,7.6,0,0,6243,41911,spine trees on the partition branch and ECO at SS and FF against part-vt views (10 threads; partition ECO not rerun): 1140 tree pads and 1081 ECO pads; hold buffers 2843; vt 951 clock and 3 data swaps; slew 2 pins over (324.8 ps); clock slew 62.4 ps at one spine tree pin; IR 1.61%; SLVT 3.2%; clock check 2/0/0 pairs over 30 ps at SS/TT/FF; ir-levels 9.26% VDD and 9.00% VSS; sign-off SIGNOFF FAIL on slew
 top-rows,4ccb4a5,capuchin_se,finish,20.4,0.0,8.0,0,0,6241,41898,ECO from the detailed route of top-shared with the partition pins evened out by Vt swaps (10 threads): 1090 ECO pads; hold buffers 2799; vt 833 clock and 9 data swaps; slew 1 pin over (323.6 ps); IR 1.60% VDD and 1.61% VSS; SLVT 3.1%; clock check 0/0/0 pairs over 30 ps at SS/TT/FF (worst 21.5/15.1/19.9 ps); ir-levels 9.26% VDD and 9.00% VSS; sign-off SIGNOFF FAIL on slew
 top-hops,a5037c8,capuchin_se,finish,10.8,0.0,8.1,0,0,6245,41906,ECO of top-rows with drivers of nets that cross a partition taken twice as strong (78 buffers) from the detailed route of top-shared (10 threads): vt 1055 clock and 5 data swaps took setup from -21.5 ps; slew 0 pins over (worst 304.0 ps); IR 1.59% VDD and 1.60% VSS; SLVT 3.1%; flat +10.8 ps setup and +19.9/+4.5 ps hold; clock check 0/0/0 pairs over 30 ps at SS/TT/FF (worst 27.5/15.2/19.3 ps); scan 32/32; gate latency 7/3; ir-levels 9.26% VDD and 9.00% VSS; sign-off SIGNOFF PASS
+part-mesh,8bf3a33,se_channel,finish,11.2,0.0,4.5,0,0,6354,38166,make -j4 signoff from a clean clone (8 threads) with the 5.4 um pin pieces and 0.312 um register-file straps: vt 43 swaps; slew 0 pins over (worst 230.8 ps); IR 0.26% VDD and 0.34% VSS; SLVT 3.6%; hold buffers 2666 in the netlist; insertion 285 to 339 ps at SS (mean 308; skew 54.3 ps); scan 8/8; sign-off SIGNOFF PASS
+top-mesh,8bf3a33,capuchin_se,finish,14.9,0.0,8.0,0,0,6282,42240,same clean run (10 threads) on the 5.4/6.0 um mesh and centred bumps against part-mesh views: slew 0 pins over (worst 304.3 ps); IR 0.90% VDD and 0.72% VSS; ir-levels 2.75% VDD and 2.87% VSS; flat +11.2 ps setup and +17.5/+4.5 ps hold; clock check 1/0/0 pairs over 30 ps at SS/TT/FF (32.5 ps at u_ch0/scan_in[0]); scan 32/32; gate latency 7/3; sign-off SIGNOFF PASS
+top-trim,e632c94,capuchin_se,finish,27.6,0.0,8.4,0,0,6282,42240,vt stage of top-mesh again with partial clock trims (same clone; 10 threads; every other stage unchanged): 725 leaves trimmed (78 in part) and 1981 clock swaps; latest leaf 12.6 ps late at SS; slew 0 pins over (worst 304.3 ps); IR 0.90% VDD and 0.72% VSS; ir-levels 2.75% VDD and 2.87% VSS; SLVT 3.6%; flat +11.2 ps setup and +20.3/+4.5 ps hold; clock check 0/0/0 pairs over 30 ps at SS/TT/FF (worst 25.5/14.8/18.7 ps); scan 32/32; gate latency 7/3; sign-off SIGNOFF PASS

@@ -10,19 +10,19 @@ capuchin_se,bench_drain_rate_slow3,0.404
 capuchin_se,bench_fill_rate,1
 capuchin_se,bench_pass_latency,3
 capuchin_se,bench_read_latency,7
-capuchin_se,cell_area_um2,6245.42
+capuchin_se,cell_area_um2,6281.57
 capuchin_se,core_area_um2,94403.8
 capuchin_se,die_area_um2,97081.8
 capuchin_se,excepted_endpoints,8
 capuchin_se,exceptions,6
-capuchin_se,hold_slack_ns,0.008094
+capuchin_se,hold_slack_ns,0.008385
 capuchin_se,max_delays_ns,11.176
 capuchin_se,period_ns,1.176
-capuchin_se,power_mw,384.426
-capuchin_se,setup_slack_ns,0.01083
+capuchin_se,power_mw,384.816
+capuchin_se,setup_slack_ns,0.027641
 capuchin_se,synth_cells,24548
-capuchin_se,timed_endpoints,35188
-capuchin_se,wire_length_um,1.08856e+06
+capuchin_se,timed_endpoints,35182
+capuchin_se,wire_length_um,1.08887e+06
 se_channel,bench_alias_fill_rate,0.998
 se_channel,bench_alias_load_rate,0.506
 se_channel,bench_cycles,4347
@@ -34,15 +34,15 @@ se_channel,bench_drain_rate_slow3,0.404
 se_channel,bench_fill_rate,1
 se_channel,bench_pass_latency,3
 se_channel,bench_read_latency,7
-se_channel,cell_area_um2,6348.41
+se_channel,cell_area_um2,6353.7
 se_channel,core_area_um2,12979.7
 se_channel,die_area_um2,13487.3
 se_channel,excepted_endpoints,0
 se_channel,exceptions,2
-se_channel,hold_slack_ns,0.00451
+se_channel,hold_slack_ns,0.004508
 se_channel,period_ns,1.176
-se_channel,power_mw,88.8268
-se_channel,setup_slack_ns,0.013975
+se_channel,power_mw,88.8093
+se_channel,setup_slack_ns,0.011195
 se_channel,synth_cells,32700
 se_channel,timed_endpoints,38946
-se_channel,wire_length_um,360729
+se_channel,wire_length_um,358252
