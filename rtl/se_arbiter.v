@@ -49,26 +49,27 @@ module se_arbiter #(
     // entries are written without regard to the grant. The head of the next
     // cycle is compared in this one: the entry behind the head when this cycle
     // pops the queue, else the head. An entry written at the coming edge is not
-    // compared, so it waits one cycle at the head.
+    // compared, so it waits one cycle at the head. A queue never holds more
+    // than the partition's five link credits.
     genvar g;
     genvar k;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_stream
-            wire [111:0] line;            // entry i at bits 28i + 27 to 28i
-            wire [4*SLOT_BITS-1:0] slot;
-            reg  [1:0]   read_pointer;
-            reg  [1:0]   write_pointer;
-            reg  [2:0]   count;
+            wire [223:0] line;            // entry i at bits 28i + 27 to 28i
+            wire [8*SLOT_BITS-1:0] slot;
+            reg  [2:0]   read_pointer;
+            reg  [2:0]   write_pointer;
+            reg  [3:0]   count;
             reg          ok;
-            wire [1:0]   next_pointer = read_pointer + 2'd1;
+            wire [2:0]   next_pointer = read_pointer + 3'd1;
             wire [27:0]  first = line[28 * read_pointer +: 28];
             wire [27:0]  second = line[28 * next_pointer +: 28];
             wire [27:0]  candidate = pop[g] ? second : first;
-            wire         candidate_valid = pop[g] ? (count > 3'd1) : (count != 3'd0);
+            wire         candidate_valid = pop[g] ? (count > 4'd1) : (count != 4'd0);
             wire [15:0]  match0;
             wire [15:0]  match1;
 
-            for (k = 0; k < 4; k = k + 1) begin : g_entry
+            for (k = 0; k < 8; k = k + 1) begin : g_entry
                 reg  [27:0] entry_line;
                 reg  [SLOT_BITS-1:0] entry_slot;
                 wire        entry_clk;
@@ -91,16 +92,16 @@ module se_arbiter #(
 
             always @(posedge clk) begin
                 if (reset) begin
-                    read_pointer <= 2'd0;
-                    write_pointer <= 2'd0;
-                    count <= 3'd0;
+                    read_pointer <= 3'd0;
+                    write_pointer <= 3'd0;
+                    count <= 4'd0;
                     ok <= 1'b0;
                 end else begin
                     if (pop[g])
                         read_pointer <= next_pointer;
                     if (req_valid[g])
-                        write_pointer <= write_pointer + 2'd1;
-                    count <= count + {2'd0, req_valid[g]} - {2'd0, pop[g]};
+                        write_pointer <= write_pointer + 3'd1;
+                    count <= count + {3'd0, req_valid[g]} - {3'd0, pop[g]};
                     ok <= candidate_valid & ~(|match0) & ~(|match1);
                 end
             end

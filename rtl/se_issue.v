@@ -24,7 +24,7 @@ module se_issue #(
     output reg  [SLOT_BITS-1:0] req_slot
 );
 
-    localparam [2:0] LINK_CREDITS = 3'd4;
+    localparam [2:0] LINK_CREDITS = 3'd5;
 
     reg [2:0] credits;
     reg       second;                // first line of a two-line operand is reserved
@@ -36,7 +36,9 @@ module se_issue #(
     wire [27:0] line = take_line0 ? fetch_line0 : fetch_line1;
 
     // RESERVE AND STEP
-    // A returning credit is spent in the cycle it arrives, so four credits cover a four-cycle loop.
+    // A credit spent in cycle c is back in cycle c + 5, after the request register, the arbiter
+    // queue, its head compare, the arbiter's credit register and ours. A returning credit is spent
+    // in the cycle it arrives, so five credits let a stream send in every cycle.
     wire can_send = enable & fetch_valid & ~ring_full & ((credits != 3'd0) | req_credit);
 
     assign reserve = can_send & needs_line;
