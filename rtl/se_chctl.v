@@ -50,7 +50,7 @@ module se_chctl #(
     localparam [1:0] DRAIN = 2'd2;
     localparam [1:0] WAIT = 2'd3;
 
-    localparam       DEPTH = 8;                   // operand queue entries
+    localparam       DEPTH = 9;                   // operand queue entries, one per cycle of the credit loop
     // The core samples op_revoke one edge after it is driven, so a read on an old credit can
     // still load rd_ four edges after hd_revoke. The queue is kept until that read has popped.
     localparam [2:0] WINDOW = 3'd5;               // cycles from the revoke register to the queue flush

@@ -30,9 +30,9 @@ module release_head (
   wire        launch;
   wire [3:0]  queue_count;
   wire [3:0]  space;
-  wire [7:0]  read_select;
-  wire [7:0]  write_select;
-  wire [39:0] entry_slot;
+  wire [8:0]  read_select;
+  wire [8:0]  write_select;
+  wire [44:0] entry_slot;
   wire        rotated_valid;
   wire [4:0]  rotated_slot;
   wire        build_valid;
@@ -101,22 +101,22 @@ module release_head (
 
   wire [4:0] head_slot = ring_head[4:0];
 
-  reg [2:0]  read_index;
-  reg [79:0] entry_order;
+  reg [3:0]  read_index;
+  reg [89:0] entry_order;
   reg [4:0]  entry;
   reg        chain_holds;
   reg [4:0]  chain_last;
   integer k;
   always @* begin
-    read_index = 3'd0;
-    for (k = 0; k < 8; k = k + 1)
+    read_index = 4'd0;
+    for (k = 0; k < 9; k = k + 1)
       if (read_select[k])
         read_index = k;
     entry_order = {entry_slot, entry_slot} >> (5 * read_index);
     entry = 5'd0;
     chain_holds = 1'b1;
     chain_last = head_slot;
-    for (k = 0; k < 8; k = k + 1)
+    for (k = 0; k < 9; k = k + 1)
       if (k < queue_count) begin
         entry = entry_order[5 * k +: 5];
         chain_holds = chain_holds && entry - chain_last <= 5'd2;
@@ -132,7 +132,7 @@ module release_head (
     end
   end
 
-  wire [15:0] select_twice = {read_select, read_select} << queue_count[2:0];
+  wire [17:0] select_twice = {read_select, read_select} << queue_count;
   wire        chain_empty = queue_count == 4'd0 && !rotated_valid && !build_valid;
   wire [4:0]  ahead = assemble_slot - chain_last;
 
@@ -152,10 +152,10 @@ module release_head (
     if (age == 2'd3) begin
 `ifndef CONTROL
       // queue
-      assert (read_select == 8'd1 << read_index);
-      assert (queue_count <= 4'd8);
-      assert (write_select == select_twice[15:8]);
-      assert ({1'b0, space} + {1'b0, queue_count} + rotated_valid + build_valid == 5'd8);
+      assert (read_select == 9'd1 << read_index);
+      assert (queue_count <= 4'd9);
+      assert (write_select == select_twice[17:9]);
+      assert ({1'b0, space} + {1'b0, queue_count} + rotated_valid + build_valid == 5'd9);
 
       // revoke window and drain
       assert (window <= 3'd5);
