@@ -18,8 +18,9 @@ set macro_libs [dict create SS $regfile_lib TT $regfile_lib FF $regfile_lib]
 # FLOORPLAN
 set core_utilization 0.52
 set aspect_ratio 1.5
-# width and height, fixed at RTL freeze; until then derived from the two above
-set core_size {}
+# Width and height of the outline fixed at RTL freeze (die 94.608 x 142.56 um).
+# Without them the core is derived from the two above and grows with the cells.
+set core_size {92.448 140.4}
 # Two macros face each other over a channel, about 210 wires at its mouth.
 set macro_channel 7.992
 set regfile_count 12
