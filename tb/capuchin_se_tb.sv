@@ -11,12 +11,13 @@ module capuchin_se_tb;
   localparam int     PASS_DATA     = 2;    // beat cycle to the pt_out cycle
   localparam int     STORE_DELAY   = 2;    // push to st_valid
   localparam int     RESET_CYCLES  = 80;
-  localparam int     MAX_CREDITS   = 8;
+  localparam int     MAX_CREDITS   = 9;
   localparam int     L2_CREDITS    = 64;
   localparam int     STORE_QUEUE   = 16;
   localparam int     ERROR_DELAY   = 12;
   localparam int     DRAIN_MAX     = 16;   // old requests that may follow an abort or revoke
-  localparam int     AHEAD         = 6;    // slots reserved but not yet seen at L2
+  localparam int     LINK_CREDITS  = 5;    // request credits of a partition toward the arbiter
+  localparam int     AHEAD         = LINK_CREDITS;  // slots reserved but not yet seen at L2
   localparam real    DRAIN_RATE    = 0.25; // lines per cycle of one stream read on every credit
   localparam longint NEVER         = 64'h3FFF_FFFF_FFFF_FFFF;
 
@@ -398,6 +399,7 @@ module capuchin_se_tb;
     longint       store_revoke_cycle[4];
     longint       refetch_cycle[4];   // first L2 request after the last store revoke
     longint       last_credit[4];
+    longint       last_request[4];
     longint       fresh_read[4];      // last read of an operand credited in the cycle before
     int           late_reads = 0;     // such reads in the cycle of a store's op_revoke
     int           passes_started = 0;
@@ -414,6 +416,7 @@ module capuchin_se_tb;
     int           read_percent = 100;
     int           advance_percent = 100;
     int           both_percent = 0;
+    bit           read_most_credits = 0;  // each port reads one of the two streams with the most credits
     int           read_pointer = 0;
     read_record   reads_q[$];
     read_plan     plans[$];
@@ -467,6 +470,7 @@ module capuchin_se_tb;
     longint       fill_returns = 0;
     bit           request_logging = 0;
     int           request_log[$];
+    longint       request_cycles[$];
 
     // DESCRIPTOR SENDER AND DECODER VIEW
     bit [127:0]   dsc_q[$];
@@ -660,8 +664,10 @@ module capuchin_se_tb;
     endfunction
 
     // In a steady pass the tags hold the line of the last consumed operand,
-    // the lines of the unread ones requested so far, and the few slots
-    // reserved whose requests have not yet reached L2.
+    // the lines of the unread ones requested so far, and the slots reserved
+    // whose requests have not yet reached L2. Each of those holds a link
+    // credit until its request leaves the arbiter queue, so there are at
+    // most LINK_CREDITS of them.
     function bit pass_may_hit(store_record st, int s);
       fetch_pass f = fetch[s];
       longint p = st.push;
@@ -1236,6 +1242,17 @@ module capuchin_se_tb;
       return -1;
     endfunction
 
+    function int most_credits(int exclude);
+      int best = -1;
+      int s;
+      for (int k = 0; k < 4; k++) begin
+        s = (read_pointer + k) % 4;
+        if (s != exclude && read_auto[s] && cur[s].d != null && cred[s] > 0 && (best < 0 || cred[s] > cred[best]))
+          best = s;
+      end
+      return best;
+    endfunction
+
     task drive_reads();
       read_plan p;
       int s0 = -1;
@@ -1256,6 +1273,17 @@ module capuchin_se_tb;
           issue_read(p.stream, p.advance, p.advance, p.ports);
           plan_issued = cycle;
         end
+        return;
+      end
+
+      if (read_most_credits) begin
+        s0 = most_credits(-1);
+        s1 = most_credits(s0);
+        read_pointer = (read_pointer + 1) % 4;
+        if (s0 >= 0)
+          issue_read(s0, 1, 1, 1);
+        if (s1 >= 0)
+          issue_read(s1, 1, 1, 2);
         return;
       end
 
@@ -1439,10 +1467,13 @@ module capuchin_se_tb;
         pass_request(s, q.line, q);
         line_slot[longint'(l2_req_line) * 4 + s] = tag & 31;
         last_slot[s] = tag & 31;
+        last_request[s] = cycle;
         if (refetch_cycle[s] == NEVER)
           refetch_cycle[s] = cycle;
-        if (request_logging)
+        if (request_logging) begin
           request_log.push_back(s);
+          request_cycles.push_back(cycle);
+        end
       end
       calendar[q.due] = request_id_next;
       outstanding[request_id_next] = q;
@@ -1765,6 +1796,32 @@ module capuchin_se_tb;
       end
     endtask
 
+    // Waits for a full operand queue, MAX_CREDITS credits or every operand
+    // left. A stream that goes quiet short of that, with no request, return,
+    // credit, abort or store under way, has stopped filling its queue: that
+    // is an error, and the wait ends rather than running into the time-out.
+    task wait_full(int s, int timeout = 3000);
+      longint limit = cycle + timeout;
+      longint busy = cycle;
+      int want;
+      forever begin
+        want = (cur[s].total - cur[s].cons < MAX_CREDITS) ? int'(cur[s].total - cur[s].cons) : MAX_CREDITS;
+        if (cred[s] >= want)
+          return;
+        if (outstanding_of(s) > 0 || last_request[s] >= cycle - 1 || last_credit[s] >= cycle - 1 ||
+            abort_q[s].size() > 0 || stores_q.size() > 0 || credit_hold || dut_credits <= 0)
+          busy = cycle;
+        if (cycle > busy + 40) begin
+          fail($sformatf("stream %0d went quiet at %0d credits, short of a full queue of %0d", s, cred[s], want));
+          return;
+        end
+        if (cycle > limit)
+          give_up($sformatf("a full queue on stream %0d (holding %0d, %0d of %0d consumed)", s, cred[s], cur[s].cons,
+                            cur[s].total));
+        tick(1);
+      end
+    endtask
+
     task wait_consumed(int s, int timeout = 20000);
       longint limit = cycle + timeout;
       while (cur[s].d != null && cur[s].cons < cur[s].total) begin
@@ -1964,7 +2021,7 @@ module capuchin_se_tb;
       for (int s = 0; s < 4; s++)
         open_load(row_desc(s, 64'h0900_0000 + 64'h1_0000 * s, 80));
       for (int s = 0; s < 4; s++)
-        wait_credits(s, 8);
+        wait_full(s);
       measure = 1;
       all_auto(1);
       read_percent = 100;
@@ -2000,10 +2057,10 @@ module capuchin_se_tb;
       for (int t = 0; t < 4; t++)
         queue_pace_test(t, 64'h0014_0000 + 64'h1000 * t + 64 * t);
 
-      // Eight reads on the last eight credits, then none.
+      // A full queue read back to back, then a pause, until the stream ends.
       open_load(load_desc(1, 64'h0018_0040, 4, 1, 16, 4 * 48));
       while (cur[1].cons < cur[1].total) begin
-        wait_credits(1, cur[1].total - cur[1].cons < 8 ? int'(cur[1].total - cur[1].cons) : 8);
+        wait_full(1);
         count = cred[1];
         for (int k = 0; k < count; k++)
           plans.push_back(make_plan(1, 1, 1));
@@ -2032,14 +2089,14 @@ module capuchin_se_tb;
       tick(50);
     endtask
 
-    // One stream of one-line operands read on every credit, from its first
-    // eight credits to its last operand. It must give at least its share of
-    // the block's throughput, a quarter line per cycle.
+    // One stream of one-line operands read on every credit, from a full
+    // queue to its last operand. It must give at least its share of the
+    // block's throughput, a quarter line per cycle.
     task drain_rate_test(int s, longint base, string name);
       longint busy_from;
       real rate;
       open_load(load_desc(s, base, 3, 1, 8, 512, 4096, 5));
-      wait_credits(s, 8);
+      wait_full(s);
       busy_from = cycle;
       read_auto[s] = 1;
       read_percent = 100;
@@ -2054,14 +2111,19 @@ module capuchin_se_tb;
     endtask
 
     // A descriptor of 24 one-line operands fits in the ring, so every line is
-    // filled before the first read. Reads on every credit must then come at
-    // eight in every twelve cycles or better.
+    // filled before the first read. Read on every cycle that holds a credit,
+    // the stream must then give one operand per cycle: 24 reads in 24 cycles,
+    // and eight in every eight.
     task queue_pace_test(int s, longint base);
       int worst = 0;
+      int span;
       open_load(row_desc(s, base, 24));
-      wait_credits(s, 8);
+      wait_full(s);
       wait_stream_idle(s);
       tick(10);
+      if (cred[s] != MAX_CREDITS)
+        fail($sformatf("stream %0d holds %0d credits with every line filled, expected a full queue of %0d", s,
+                       cred[s], MAX_CREDITS));
       pace_log.delete();
       pace_stream = s;
       read_auto[s] = 1;
@@ -2074,14 +2136,14 @@ module capuchin_se_tb;
         fail($sformatf("stream %0d: %0d advancing reads logged for 24 operands", s, pace_log.size()));
         return;
       end
-      for (int k = 8; k < pace_log.size(); k++)
-        if (int'(pace_log[k] - pace_log[k - 8]) > worst)
-          worst = int'(pace_log[k] - pace_log[k - 8]);
-      if (worst > 12)
-        fail($sformatf("stream %0d: eight reads of filled operands took %0d cycles, more than 12", s, worst));
-      else
-        note($sformatf("stream %0d read 24 filled operands in %0d cycles, at most %0d cycles for eight", s,
-                       pace_log[23] - pace_log[0] + 1, worst));
+      span = int'(pace_log[23] - pace_log[0]) + 1;
+      for (int k = 7; k < pace_log.size(); k++)
+        if (int'(pace_log[k] - pace_log[k - 7]) + 1 > worst)
+          worst = int'(pace_log[k] - pace_log[k - 7]) + 1;
+      note($sformatf("stream %0d read 24 filled operands in %0d cycles, at most %0d cycles for eight", s, span, worst));
+      if (span != 24 || worst != 8)
+        fail($sformatf("stream %0d: 24 filled operands took %0d cycles and eight up to %0d, expected 24 and 8", s, span,
+                       worst));
     endtask
 
     task end_store(int s);
@@ -2148,7 +2210,7 @@ module capuchin_se_tb;
       sd = load_desc(0, x + 64'h4_0280, 3, 0, 64, 1024);
       open_store(sd);
       open_load(load_desc(0, x, 3, 1, 8, 512, 4096, 16));
-      wait_credits(0, 8);
+      wait_full(0);
       revokes = store_revokes[0];
       read_auto[0] = 1;
       read_percent = 100;
@@ -2175,7 +2237,7 @@ module capuchin_se_tb;
       open_load(load_desc(0, x, 3, 1, 8, 512, 4096, 2));
       for (int k = 0; k < 6; k++) begin
         read_to(0, 20 + 20 * k);
-        wait_credits(0, 8);
+        wait_full(0);
         open_store(single_store(x + 64'h400_0000 + 64 * (cur[0].cons + 1 + k) + 8 * k, 3));
         revokes = revokes_seen[0];
         push_now();
@@ -2204,10 +2266,10 @@ module capuchin_se_tb;
       lsu_low = 2;
       lsu_high = 4;
       open_load(load_desc(1, t, 3, 0, 0, 300));
-      wait_credits(1, 8);
+      wait_full(1);
       for (int k = 0; k < 28; k++) begin
         open_store(single_store((((t >> 6) ^ (64'h1 << k)) << 6) + 8 * (k % 8), 3));
-        wait_credits(1, 8);
+        wait_full(1);
         revokes = store_revokes[1];
         push_now();
         tick(D + 4);
@@ -2245,7 +2307,7 @@ module capuchin_se_tb;
         open_load(row_desc(s, base + 64'h1_0000 * s, 200));
       for (int round = 0; round < 34; round++) begin
         for (int s = 0; s < 4; s++)
-          wait_credits(s, 8);
+          wait_full(s);
         for (int s = 0; s < 4; s++)
           wait_stream_idle(s);
         tick(12);
@@ -2327,10 +2389,10 @@ module capuchin_se_tb;
       int n;
       longint p;
       read_to(s, index);
-      wait_credits(s, 8);
+      wait_full(s);
       cur[s].d.operand(cur[s].cons + position, a, n);
       open_store(single_store(a + 8 * (offset & 3), 3));
-      wait_credits(s, 8);
+      wait_full(s);
       if (offset < 0) begin
         read_now(s);
         push_now();
@@ -2363,7 +2425,7 @@ module capuchin_se_tb;
       int revokes;
       open_load(row_desc(s, base, lines));
       read_to(s, lines - 12);
-      wait_credits(s, 8);
+      wait_full(s);
       tick(60);
       read_to(s, lines - 4);
       open_store(load_desc(0, base + 64 * (cur[s].cons - 2) + 16, 3, 0, -64, 5));
@@ -2376,9 +2438,9 @@ module capuchin_se_tb;
       read_to(s, lines);
     endtask
 
-    // Four streams on interleaved lines, each holding eight credits: a store
-    // descriptor hits all eight lines of one stream after another, so every tag
-    // slot in turn must revoke.
+    // Four streams on interleaved lines, each holding a full queue of credits:
+    // a store descriptor hits every credited line of one stream after another,
+    // so every tag slot in turn must revoke.
     task sweep_test(longint base, longint lines);
       se_descriptor sd;
       longint c;
@@ -2387,14 +2449,14 @@ module capuchin_se_tb;
         open_load(load_desc(s, base + 64 * s, 6, 0, 256, lines));
       for (int k = 0; cur[0].total - cur[0].cons > 16; k++) begin
         for (int s = 0; s < 4; s++)
-          wait_credits(s, 8);
+          wait_full(s);
         c = cur[0].cons;
         if (k % 2 == 0)
-          sd = load_desc(0, base + 256 * c + 8 * (k % 8), 3, 0, 256, 8, 64, 4);
+          sd = load_desc(0, base + 256 * c + 8 * (k % 8), 3, 0, 256, MAX_CREDITS, 64, 4);
         else
-          sd = load_desc(0, base + 256 * (c + 7) + 8 * (k % 8), 3, 0, -256, 8, 64, 4);
+          sd = load_desc(0, base + 256 * (c + MAX_CREDITS - 1) + 8 * (k % 8), 3, 0, -256, MAX_CREDITS, 64, 4);
         open_store(sd);
-        st_plan = 32;
+        st_plan = 4 * MAX_CREDITS;
         wait_stores_done();
         n = int'(rng.range(5, 14));
         for (int j = 0; j < n; j++)
@@ -2407,10 +2469,12 @@ module capuchin_se_tb;
       all_auto(0);
     endtask
 
-    // The core holds eight credits and reads them back to back, and a store
-    // hits the line of the next operand while it is assembled. Over the sweep
-    // of lead, that operand is credited in cycle p + 7 and read on that credit
-    // in cycle p + 8, the cycle of op_revoke, and must still be served.
+    // The core holds a full queue of credits and reads them back to back, and
+    // a store hits the line of the next operand while it is assembled. Over
+    // the sweep of lead, that operand is credited in cycle p + 7 and read on
+    // that credit in cycle p + 8, the cycle of op_revoke, and must still be
+    // served. The reads take one more plan than the credits held, so that the
+    // last one waits for the credit that refills the first entry.
     task late_credit_trial(int s, int lead);
       longint a;
       int n;
@@ -2418,15 +2482,15 @@ module capuchin_se_tb;
       longint p;
       int revokes;
       int late;
-      wait_credits(s, 8);
+      wait_full(s);
       tick(30);
-      cur[s].d.operand(cur[s].cons + 8, a, n);
+      cur[s].d.operand(cur[s].cons + MAX_CREDITS, a, n);
       open_store(single_store(a + 8 * (lead % 8), 3));
-      wait_credits(s, 8);
+      wait_full(s);
       revokes = store_revokes[s];
       late = late_reads;
       first = cycle + 1;
-      for (int k = 0; k < 9; k++)
+      for (int k = 0; k <= MAX_CREDITS; k++)
         plans.push_back(make_plan(s, 1, 1));
       wait_cycle(first + lead - 1);
       push_now();
@@ -2451,18 +2515,18 @@ module capuchin_se_tb;
     // fetched line filled, to the credit of the operand that refills its entry.
     task measure_refill(int s);
       longint issued;
-      wait_credits(s, 8);
+      wait_full(s);
       wait_stream_idle(s);
       tick(10);
       read_now(s);
       issued = plan_issued;
-      wait_credits(s, 8, 100);
+      wait_credits(s, MAX_CREDITS, 100);
       refill[s] = int'(last_credit[s] - issued);
       note($sformatf("stream %0d: credit %0d cycles after an advancing read", s, refill[s]));
     endtask
 
     // The case of the pipeline model's first counterexample, placed from the
-    // measured refill delay: the core reads its eight credits back to back,
+    // measured refill delay: the core reads its full queue back to back,
     // the operand that refills the first entry is credited in cycle p + 7 of
     // a hitting store, and the core reads it in cycle p + 8, the cycle of
     // op_revoke. The store hits the operand at position past the credits held
@@ -2476,11 +2540,11 @@ module capuchin_se_tb;
       int revokes;
       bit plans_sent = 0;
       bit push_sent = 0;
-      wait_credits(s, 8);
+      wait_full(s);
       wait_stream_idle(s);
       cur[s].d.operand(cur[s].cons + position, a, n);
       open_store(single_store((a & ~longint'(63)) + 8 * (position % 8), 3));
-      wait_credits(s, 8);
+      wait_full(s);
       wait_stream_idle(s);
       tick(4);
       late = late_reads;
@@ -2489,8 +2553,8 @@ module capuchin_se_tb;
       p = first + refill[s] - 7;
       while (!plans_sent || !push_sent) begin
         if (cycle + 1 == first) begin
-          for (int k = 0; k < 9; k++)
-            plans.push_back(make_plan(s, 1, k == 8 ? ports : 1));
+          for (int k = 0; k <= MAX_CREDITS; k++)
+            plans.push_back(make_plan(s, 1, k == MAX_CREDITS ? ports : 1));
           plans_sent = 1;
         end
         if (cycle + 1 == p) begin
@@ -2514,7 +2578,7 @@ module capuchin_se_tb;
     endtask
 
     task window_test(longint base);
-      int positions[4] = '{8, 5, 12, 20};
+      int positions[4] = '{MAX_CREDITS, 5, 12, 20};
       for (int t = 0; t < 4; t++) begin
         open_load(row_desc(t, base + 64'h1_0000 * t, 400));
         measure_refill(t);
@@ -2522,7 +2586,7 @@ module capuchin_se_tb;
           window_trial(t, positions[k], (k + t) % 3 + 1);
         open_load(load_desc(t, base + 64'h1_0000 * t + 64'h8000 + 36, 2, 1, 4, 16, 256, 100));
         measure_refill(t);
-        window_trial(t, 8, 3);
+        window_trial(t, MAX_CREDITS, 3);
         window_trial(t, 6, 2);
         send(close_packet(t, 0));
         wait_sender();
@@ -2556,10 +2620,10 @@ module capuchin_se_tb;
           break;
         end
         for (int t = 0; t < 4; t++)
-          wait_credits(t, 8);
+          wait_full(t);
         for (int t = 0; t < 4; t++) begin
-          pick = round % 8;
-          for (int k = 7; k >= 0; k--) begin
+          pick = round % MAX_CREDITS;
+          for (int k = MAX_CREDITS - 1; k >= 0; k--) begin
             slot = slot_of(t, (base + 64'h1_0000 * t) / 64 + cur[t].cons + k);
             if (slot >= 0 && !covered[t][slot])
               pick = k;
@@ -2609,7 +2673,7 @@ module capuchin_se_tb;
         if (k < 9)
           k += 16;
         open_load(load_desc(s, base + 64'h1000 * attempt + 36, 2, 1, 4, 16, 256, k + 2));
-        wait_credits(s, 8);
+        wait_full(s);
         if (slot_of(s, (base + 64'h1000 * attempt) / 64) != first) begin
           note($sformatf("stream %0d began its ring at slot %0d, not %0d", s,
                          slot_of(s, (base + 64'h1000 * attempt) / 64), first));
@@ -2699,7 +2763,7 @@ module capuchin_se_tb;
         fail($sformatf("stream %0d: only %0d operands left for a ring trial", s, cur[s].total - cur[s].cons));
         return;
       end
-      wait_credits(s, 8);
+      wait_full(s);
       wait_stream_idle(s);
       tick(20);
       ring_full_check(s, $sformatf("with the head in slot %0d", head));
@@ -2779,7 +2843,7 @@ module capuchin_se_tb;
 
       // A store into a prefetched line past the credits, and one far ahead.
       read_to(0, 260);
-      wait_credits(0, 8);
+      wait_full(0);
       open_store(single_store(x + 64 * 274 + 16, 4));
       push_now();
       open_store(single_store(x + 64 * 560 + 32, 5));
@@ -2789,8 +2853,8 @@ module capuchin_se_tb;
 
       // A store covering a line of two streams.
       open_load(row_desc(1, x + 64 * 300, 200));
-      wait_credits(0, 8);
-      wait_credits(1, 8);
+      wait_full(0);
+      wait_full(1);
       open_store(single_store(x + 64 * 302 + 40, 3));
       push_now();
       wait_stores_done();
@@ -2800,13 +2864,13 @@ module capuchin_se_tb;
       // A second hit while the stream waits for the first acknowledgement.
       lsu_low = 40;
       lsu_high = 50;
-      wait_credits(0, 8);
+      wait_full(0);
       sd = load_desc(0, x + 64 * 321 + 8, 3, 0, 64 * 3, 2);
       open_store(sd);
       st_plan = 2;
       wait_stores_done();
       read_to(0, 340);
-      wait_credits(0, 8);
+      wait_full(0);
       open_store(load_desc(0, x + 64 * 342, 4, 0, 64 * 6, 2));
       push_now();
       tick(20);
@@ -2877,7 +2941,7 @@ module capuchin_se_tb;
       // Two new lines for every operand: rows of 64 bytes from byte 36, 256 bytes apart.
       open_load(load_desc(2, w + 36, 2, 1, 4, 16, 256, 48));
       while (cur[2].cons < cur[2].total) begin
-        wait_credits(2, cur[2].total - cur[2].cons < 8 ? int'(cur[2].total - cur[2].cons) : 8);
+        wait_full(2);
         count = cred[2];
         for (int k = 0; k < count; k++)
           plans.push_back(make_plan(2, 1, k % 3 == 2 ? 3 : 1));
@@ -2945,7 +3009,7 @@ module capuchin_se_tb;
       lsu_low = 14;
       lsu_high = 18;
       open_load(row_desc(s, base, 100));
-      wait_credits(s, 8);
+      wait_full(s);
       cur[s].d.operand(cur[s].cons + 2, a, n);
       open_store(load_desc(0, a + 8, 3, 0, 64'h40_0000, 2));
       revokes = store_revokes[s];
@@ -3301,7 +3365,7 @@ module capuchin_se_tb;
       l2_low = 30;
       l2_high = 63;
       open_load(row_desc(0, r + 64'h2_0000, 300));
-      wait_credits(0, 8);
+      wait_full(0);
       read_auto[0] = 1;
       read_percent = 50;
       tick(40);
@@ -3459,7 +3523,8 @@ module capuchin_se_tb;
       tick(30);
     endtask
 
-    // Store queue full, L2 credits withheld, and one line wanted by two streams.
+    // Store queue full, L2 credits withheld, one line wanted by two streams, and
+    // the arbiter's weights.
     task test_stall();
       longint v = 64'h0600_0000;
       longint limit;
@@ -3519,14 +3584,14 @@ module capuchin_se_tb;
       arbitration(4, 1, 3, 1, v + 64'h6_0000);
       arbitration(1, 2, 1, 5, v + 64'h8_0000);
       arbitration(5, 3, 2, 1, v + 64'hA_0000);
+      weight_share_test(v + 64'h10_0000);
       send(weights_packet(1, 1, 1, 1));
       wait_sender();
       tick(50);
     endtask
 
     // The block spends its credits with all four streams open, so that when
-    // credits come back one per cycle every stream has a request waiting. Weights
-    // stay at 5 or less, because a stream's run also ends when its queue empties.
+    // credits come back one per cycle every stream has a request waiting.
     task arbitration(int w0, int w1, int w2, int w3, longint base);
       int weight[4] = '{w0, w1, w2, w3};
       int count[4] = '{0, 0, 0, 0};
@@ -3573,6 +3638,99 @@ module capuchin_se_tb;
       read_percent = 100;
       wait_all_consumed();
       all_auto(0);
+    endtask
+
+    function bit all_fetching();
+      for (int s = 0; s < 4; s++)
+        if (fetch[s] == null || !fetch[s].running)
+          return 0;
+      return 1;
+    endfunction
+
+    // Weights 16, 8, 4 and 1 with every stream fetching all the time. L2
+    // answers in 6 cycles and returns each credit in the next cycle, so the
+    // arbiter always holds a credit and L2 must see a request in every cycle.
+    // Each stream's share and its longest run then follow its weight alone.
+    task weight_share_test(longint base);
+      int weight[4] = '{16, 8, 4, 1};
+      int count[4] = '{0, 0, 0, 0};
+      int longest[4] = '{0, 0, 0, 0};
+      int window = 4000;
+      int total = 0;
+      int run = 0;
+      int last = -1;
+      int s;
+      longint gap = -1;
+      longint from;
+      longint limit;
+      real share;
+      real expected;
+      l2_low = 6;
+      l2_high = 6;
+      credit_low = 1;
+      credit_high = 1;
+      send(weights_packet(16, 8, 4, 1));
+      read_most_credits = 1;
+      all_auto(1);
+      for (int t = 0; t < 4; t++)
+        open_load(load_desc(t, base + 64'h10_0000 * t, 6, 0, 64, 8192));
+      limit = cycle + 400;
+      while (!all_fetching()) begin
+        if (cycle > limit)
+          give_up("L2 requests from all four streams");
+        tick(1);
+      end
+
+      request_log.delete();
+      request_cycles.delete();
+      request_logging = 1;
+      from = cycle + 1;
+      wait_cycle(from + window - 1);
+      request_logging = 0;
+
+      // Share and runs
+      for (int k = 0; k < request_log.size(); k++) begin
+        if (request_cycles[k] < from || request_cycles[k] >= from + window)
+          continue;
+        if (gap < 0 && request_cycles[k] != from + total)
+          gap = from + total;
+        total++;
+        s = request_log[k];
+        count[s]++;
+        run = (s == last) ? run + 1 : 1;
+        last = s;
+        if (run > longest[s])
+          longest[s] = run;
+      end
+      if (total != window)
+        fail($sformatf("L2 saw a request in %0d of %0d cycles from cycle %0d, none in cycle %0d", total, window,
+                       from, gap < 0 ? from + total : gap));
+      for (int t = 0; t < 4; t++) begin
+        share = real'(count[t]) / real'(window);
+        expected = real'(weight[t]) / 29.0;
+        note($sformatf("stream %0d, weight %0d: %0d of %0d requests, share %0.3f against %0.3f, longest run %0d", t,
+                       weight[t], count[t], window, share, expected, longest[t]));
+        if (share < expected - 0.02 || share > expected + 0.02)
+          fail($sformatf("stream %0d with weight %0d of 29 took a share of %0.3f, expected %0.3f +- 0.02", t,
+                         weight[t], share, expected));
+        if (longest[t] > weight[t])
+          fail($sformatf("stream %0d got %0d requests in a row, above its weight of %0d", t, longest[t], weight[t]));
+        else if (longest[t] < weight[t])
+          fail($sformatf("stream %0d got at most %0d requests in a row, below its weight of %0d", t, longest[t],
+                         weight[t]));
+      end
+
+      for (int t = 0; t < 4; t++)
+        send(close_packet(t, 0));
+      wait_sender();
+      tick(20);
+      all_auto(0);
+      read_most_credits = 0;
+      wait_l2_idle();
+      l2_low = 8;
+      l2_high = 40;
+      credit_high = 3;
+      tick(20);
     endtask
 
     // L2 replies after 120 to 150 cycles: reset is held until every one is in.
@@ -3703,6 +3861,7 @@ module capuchin_se_tb;
         store_revoke_cycle[s] = -1;
         refetch_cycle[s] = -1;
         last_credit[s] = -1;
+        last_request[s] = -1;
         fresh_read[s] = -1;
         read_auto[s] = 0;
         last_read[s] = -1;
@@ -3735,7 +3894,7 @@ module capuchin_se_tb;
         "held":       watchdog = 16000;
         "descriptor": watchdog = 24000;
         "reset":      watchdog = 16000;
-        "stall":      watchdog = 10000;
+        "stall":      watchdog = 16000;
         "latency":    watchdog = 10000;
         "random":     watchdog = 16000;
         "pipeline":   watchdog = 4000;
