@@ -53,7 +53,7 @@ First review
    * - R8
      - A stream idle through reset kept the old value of its clock-gated state, so ``req_valid`` could come out unknown.
      - serious
-     - Every clock gate's enable includes its local reset.
+     - A gated register with a reset branch has reset in its gate's enable. Other gated registers hold data that a reset valid bit qualifies.
      - four-state Icarus reset simulation (``make xreset``), no control output unknown after reset
    * - R9
      - One feed point per bump gives about 4% top-level IR drop at 2.4 W/mm2.
@@ -96,13 +96,13 @@ Second review
    * - S1
      - Rows of 4-byte elements starting at byte 36 with an outer stride of 256 bytes need two new lines per operand. After eight credits the core reads on eight cycles in a row, but the macros give one line per cycle, so the operand register lacks a line from the second read on.
      - serious
-     - Credits are sent only for operands already rotated into an 8-entry operand queue, whose lines stay in the tag check until the operand is read.
-     - ``held`` (eight back-to-back reads of two-line operands)
+     - Credits are sent only for operands already rotated into the operand queue (9 entries), whose lines stay in the tag check until the operand is read.
+     - ``held`` (back-to-back reads of two-line operands on a full queue)
    * - S2
      - With a registered one-bit ready, the core's second read of the last credit is launched before the ready can fall, and pops an operand that is not there.
      - serious
      - ``op_ready`` is replaced by ``op_credit`` and ``op_revoke`` per stream. The core keeps the count and subtracts each advancing read as it issues it.
-     - every run checks that the core reads only on credits and that every read is served, ``drain`` (eight reads on eight credits, then none)
+     - every run checks that the core reads only on credits and that every read is served, ``drain`` (nine reads on nine credits, then none)
    * - S3
      - The 80-cycle reset assumed an L2 reply bound that the requirements give only as a condition for throughput. A reply after 150 cycles fills a slot reserved again after the reset.
      - serious

@@ -171,7 +171,7 @@ Reset
 Descriptors
 -----------
 
-The core sends 128-bit packets on ``dsc_``. A packet is transferred in a cycle in which ``dsc_valid`` and ``dsc_ready`` are both high. ``dsc_valid`` may rise at any time and must then hold with the same data until the transfer. The block takes at most one packet every two cycles and is usually slower while it writes a descriptor to its stream.
+The core sends 128-bit packets on ``dsc_``. A packet is transferred in a cycle in which ``dsc_valid`` and ``dsc_ready`` are both high. ``dsc_valid`` may rise at any time and must then hold with the same data until the transfer. The block takes at most one packet every two cycles and is usually slower while it writes a descriptor to its stream. After a transfer, ``dsc_ready`` is low for 2 cycles, for 3 after a tail that follows its head, and for 11 after a legal ``LOAD_TAIL``.
 
 Bits 127 to 124 give the kind of packet.
 
@@ -244,9 +244,9 @@ A descriptor is rejected, and the bit of its stream in ``dsc_error`` set, when a
 - An element is not naturally aligned: ``base`` or any stride is not a multiple of the element size.
 - ``pack`` is set and ``stride0`` is not equal to the element size.
 - The region is on and ``base`` lies outside it, a stride is longer than the region (larger than ``wrap_lines`` x 64 in magnitude), or the region runs past the end of the address space.
-- A tail packet does not directly follow the head packet of the same stream. A head followed by any other packet leaves its stream closed with the error bit set, and the other packet is then handled normally.
+- A tail packet does not directly follow the head packet of the same stream. A head followed by any other packet leaves its stream closed with the error bit set, and the other packet is then handled normally. A tail that does not follow its head sets its stream's error bit and changes nothing else.
 
-The error bit of a stream stays set until a legal descriptor for that stream is taken, or until reset. It is set no later than 12 cycles after the tail's transfer. A rejected descriptor leaves its stream closed, so it sends no credits.
+The error bit of a stream stays set until a legal descriptor for that stream is taken, or until reset. It is set or cleared no later than 12 cycles after the tail's transfer. A rejected descriptor whose head was taken leaves its stream closed, so it sends no credits.
 
 Operand sequence
 ----------------
@@ -267,9 +267,9 @@ Reading operands
 
 The block grants credits, and the core keeps the count of each stream.
 
-- ``op_credit[s]`` is a one-cycle pulse. Each pulse adds one operand of stream s that is held in the block and can be read. The core never holds more than 8 credits of a stream.
-- ``op_revoke[s]`` is a one-cycle pulse that sets the core's count of stream s to zero. Credits that arrive after it count again from zero.
-- A read is issued on port N in cycle t by ``opN_req_valid`` with ``opN_req_stream`` = s. The core may issue it only while its count of s is above zero, after subtracting the advancing reads of s that it has already issued. A read with ``opN_req_advance`` set consumes the operand and subtracts one. A read without it returns the same operand again and leaves the count alone.
+- ``op_credit[s]`` is a one-cycle pulse. Each pulse adds one operand of stream s that is held in the block and can be read. The core never holds more than 9 credits of a stream.
+- ``op_revoke[s]`` is a one-cycle pulse that sets the core's count of stream s to zero. Credits that arrive after it count again from zero. ``op_credit[s]`` and ``op_revoke[s]`` never pulse in the same cycle.
+- A read is issued on port N in cycle t by ``opN_req_valid`` with ``opN_req_stream`` = s. The core may issue it only while its count of s is above zero, after subtracting the advancing reads of s that it has already issued. A read with ``opN_req_advance`` set consumes the operand and subtracts one. A read without it returns the same operand again and leaves the count alone. Two advancing reads of one stream in one cycle consume one operand and subtract one.
 - ``opN_data`` holds the operand in cycle t + 6 and is captured by the core at edge t + 7. This latency is fixed for every stream and every partition. ``opN_data`` is not defined in cycles without a read.
 - When both ports read the same stream in the same cycle, both get the same operand, and the stream advances once if either port sets advance. Reads of different streams never interact.
 - Reads issued in consecutive cycles return consecutive operands with no gap, so a stream can be read on every cycle while it holds credits.
@@ -284,6 +284,8 @@ Store stream
 - A push in cycle p presents the store's byte address on ``st_addr`` with ``st_valid`` high in cycle p + 2, exactly once.
 - The load-store unit acknowledges every store with one ``st_ack`` pulse, in push order. It must send the pulse only when an L2 read issued by this block after the pulse returns the store's data. A store written into a write-back L1D alone is not acknowledged.
 - At most 16 stores are unacknowledged. ``st_ready`` falls in the cycle after the push that reaches 16, and after the push of the stream's last operand.
+- ``st_ready`` rises in the cycle after the ``st_ack`` that leaves 15 stores unacknowledged, and in the 6th cycle after a legal ``STORE_TAIL``'s transfer.
+- ``st_ready`` is low from the 3rd cycle after a ``STORE_HEAD`` or store ``CLOSE`` is transferred. A push taken before then, in the transfer's cycle included, is a store of the old descriptor.
 
 L2 port
 -------
@@ -291,12 +293,12 @@ L2 port
 - ``l2_req_valid`` is high for one cycle per request, with the line and the tag {stream, slot}. The block keeps a count of request credits, starting at 64 after reset, and issues only while it is above zero. Each ``l2_req_credit`` pulse adds one.
 - L2 returns every request exactly once, with its tag, in any order, and at most one return per cycle. Returns need no credit and are never refused.
 - L2 must answer within 64 cycles to sustain full rate, and it must answer every request before the reset rule above lets reset end.
-- A request whose line is covered by an unacknowledged store is held inside the block until that store is acknowledged.
+- A request whose line is covered by a store pushed in cycle p is held inside the block from cycle p + 4 until that store is acknowledged.
 
 Pass-through
 ------------
 
-A fill-bus beat in cycle t (``pt_in_valid`` high) appears on ``pt_out_valid`` and ``pt_out_data`` in cycle t + 2, and is captured downstream at edge t + 3. Beats keep their order, and one can be taken on every cycle. ``pt_out_data`` is defined only while ``pt_out_valid`` is high. During reset ``pt_in_valid`` is ignored.
+A fill-bus beat in cycle t (``pt_in_valid`` high) appears on ``pt_out_valid`` and ``pt_out_data`` in cycle t + 2, and is captured downstream at edge t + 3. Beats keep their order, and one can be taken on every cycle. ``pt_out_data`` is defined only while ``pt_out_valid`` is high. During reset ``pt_in_valid`` is ignored. Beats offered from the cycle in which ``rst_n`` falls until 3 cycles after it rises may be lost. Every other beat is passed.
 
 Ordering and outcomes
 ---------------------
@@ -319,9 +321,9 @@ The other places where requests meet:
    * - Both operand ports read one stream in one cycle
      - both get the same operand, and the stream advances once if either port advances
    * - Descriptor for a running stream
-     - the head packet aborts the stream. ``op_revoke`` of that stream pulses exactly 7 cycles after the head's transfer. Reads issued with credits received before that pulse return operands of the old descriptor. Credits received after it belong to the new descriptor, which starts once every return of the old one has arrived.
+     - the head packet aborts the stream. ``op_revoke`` of that stream pulses exactly 7 cycles after the head's transfer. Reads issued with credits received before that pulse return operands of the old descriptor. Credits received after it belong to the new descriptor, which starts once every return of the old one has arrived. Requests that the stream reserved before the abort took effect are still sent, up to 7 cycles after the transfer unless a store or the L2 credits hold them, and their returns are absorbed.
    * - ``CLOSE`` of a stream with returns in flight
-     - ``op_revoke`` pulses 7 cycles after the transfer, the stream sends no further credit, and late returns are absorbed. A later descriptor for the stream starts after they have arrived.
+     - ``op_revoke`` pulses 7 cycles after the transfer and the stream sends no further credit. Requests that the stream reserved before the abort took effect are still sent, up to 7 cycles after the transfer unless a store or the L2 credits hold them, and their returns are absorbed. A later descriptor for the stream starts after they have arrived.
    * - A stream reaches the end of its descriptor
      - the stream sends no further credit and stays open until closed or replaced
    * - Store covering a line of two streams
@@ -341,6 +343,8 @@ Throughput
 Four streams of 64-byte operands, read back to back through both ports, fill their line memories at 0.95 lines per cycle or more while the L2 round trip stays under 64 cycles and L2 returns one credit per request.
 
 One stream alone, read on every cycle that holds a credit, drains at 0.25 lines per cycle or more for any L2 round trip up to 63 cycles. That is its share of the four-stream rate.
+
+The round trip is counted from the cycle of the request to the cycle of its return, and L2 returns the request credit no later than the data.
 
 Scan
 ----

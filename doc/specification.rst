@@ -34,7 +34,7 @@ Units
 Each partition ``se_channel`` holds one load stream:
 
 - ``se_agen``, the address generator. It walks one descriptor (base, four dimensions, element size, ``pack``, modulo region) and gives per step the operand's byte address, its length, its first line, whether it needs a second line, and whether its first line is new. One module serves four roles: in each partition the fetch, assembly and serve generators, and in the spine the store generator.
-- ``se_issue``, the request issuer. For each new line of the fetch generator it reserves the tail slot of the FIFO, writes that slot's tag, and sends the request to the arbiter over a credit link of four credits.
+- ``se_issue``, the request issuer. For each new line of the fetch generator it reserves the tail slot of the FIFO, writes that slot's tag, and sends the request to the arbiter over a credit link of five credits.
 - ``se_linebuf``, the line FIFO. It holds ``FIFO_LINES`` = 32 lines of 512 bits in twelve ``fakeregfile_32x46`` macros (32 words of 46 bits, one read and one write port), each behind the wrapper ``se_regfile``. Macro k holds bits 46k to 46k + 45 of every line, so a line is written or read in one cycle across all twelve. The top 40 bits of the last macro are written with zero and never read.
 - ``se_rotate``, the element rotator. It takes an operand's first and second lines, rotates the 128 bytes right by a[5:0] and zeroes the bytes from n on.
 - ``se_tags``, the 32 partial line tags (line-address bits 19 to 0), compared with both lines of every store.
@@ -43,7 +43,7 @@ Each partition ``se_channel`` holds one load stream:
 The spine holds:
 
 - ``se_decode``, the packet decoder. It checks descriptors and writes them to a partition, the store generator or the arbiter over a 32-bit configuration bus (``cfg_``).
-- ``se_arbiter``, a weighted round-robin arbiter onto L2, with a four-entry queue per stream, the L2 credit count and the 35-bit request register (a 28-bit line and a 7-bit tag, {stream, slot}).
+- ``se_arbiter``, a weighted round-robin arbiter onto L2, with an eight-entry queue per stream, the L2 credit count and the 35-bit request register (a 28-bit line and a 7-bit tag, {stream, slot}).
 - ``se_retfan``, the return fan-out. It registers each L2 return and drives one shared return bus with a valid bit per partition.
 - ``se_store``, the store generator and the queue of 16 unacknowledged stores.
 - ``se_xbar``, the operand crossbar, with the command registers and the delayed command of each port.
@@ -73,11 +73,11 @@ A return is written into the macros in the cycle after it reaches the partition,
 Operand queue and credits
 -------------------------
 
-The assembler reads the new lines of each operand from the macros, one line per cycle, keeps the last line of the previous operand, and passes the operand's one or two lines through the rotator into an operand queue of 8 entries. Each queue entry holds the rotated 512-bit operand and the slot of its last line. The partition sends ``hd_credit`` once for every operand that enters the queue, and the spine forwards it to ``op_credit``.
+The assembler reads the new lines of each operand from the macros, one line per cycle, keeps the last line of the previous operand, and passes the operand's one or two lines through the rotator into an operand queue of 9 entries. Each queue entry holds the rotated 512-bit operand and the slot of its last line. The partition sends ``hd_credit`` once for every operand that enters the queue, and the spine forwards it to ``op_credit``.
 
-Credits are counted from operands in the queue, not from filled lines, because an operand that needs two new lines takes two macro reads. The queue is deep enough for the credit loop: an advancing read frees an entry at edge 3 of the read, the next operand enters the queue about four cycles later, and its credit reaches the core about four cycles after that. With 8 entries one stream can be read on about eight of every twelve cycles without a gap, and two ports reading four streams are limited by L2 instead.
+Credits are counted from operands in the queue, not from filled lines, because an operand that needs two new lines takes two macro reads. The queue covers the credit loop. A credit that the core spends on a read in cycle t can be spent again in cycle t + 9: the read pops the queue at edge t + 3, the freed entry takes the next operand from the macros, and its credit passes the partition's edge register and two south-bar registers to ``op_credit``. With 9 entries, and so 9 credits, a stream of one-line operands whose lines are filled can be read on every cycle. An operand that needs two new lines takes two macro reads, so its credit comes one cycle later.
 
-The operand queue costs 4,096 flops in each partition. It replaces the plan's scheme of credits per filled line, which let two back-to-back reads need two macro reads in one cycle.
+The operand queue costs 4,608 flops in each partition. It replaces the plan's scheme of credits per filled line, which let two back-to-back reads need two macro reads in one cycle.
 
 Read pipeline
 -------------
@@ -166,7 +166,7 @@ A store that hits a live tag starts a replay:
 3. The queue is emptied, fetching stops, and the partition waits until no slot is pending. Then every slot is freed.
 4. Once the hitting store is acknowledged and the window has closed, the fetch and assembly generators are loaded from the serve generator, P is cleared in all three, and fetching restarts from the first unread operand, first line included. No restart is taken at an edge where the hit register is set.
 
-A store is acknowledged when ``sa_acked`` (the count of ``st_ack`` pulses modulo 32) has passed its ``sa_seq`` (its push number modulo 32). The partition compares the two in every cycle from the hit on and keeps the result until the restart, because more than 16 acknowledgements can arrive during a long drain and carry the count past the store again. A later hit during the wait replaces the store to wait for and is compared at once.
+``sa_acked`` is the count of ``st_ack`` pulses modulo 32, and ``sa_seq`` counts pushes from 0 after reset, modulo 32. A store is acknowledged when ``sa_acked`` - ``sa_seq``, modulo 32, is 1 to 16. The partition compares the two in every cycle from the hit on and keeps the result until the restart, because more than 16 acknowledgements can arrive during a long drain and carry the count past the store again. A later hit during the wait replaces the store to wait for and is compared at once.
 
 A head packet or ``CLOSE`` aborts a stream the same way, without step 4. The partition sends ``hd_revoke`` for every abort, even when the stream is idle, so the core always sees the revoke 7 cycles after the packet. An open that arrives while the stream drains is kept and acted on when the drain ends.
 
@@ -191,12 +191,12 @@ The decoder writes a partition with one 32-bit word per cycle.
    * - 9 to 15
      - not used
 
-A head packet makes the decoder write command 8 with bit 1 in the cycle after the transfer. A legal tail makes it write words 0 to 7 and then command 8 with bit 0. The decoder takes no packet while it writes.
+For a head transferred in cycle t, command 8 with bit 1 is on ``cfg_`` in cycle t + 2. For a legal tail transferred in cycle t, words 0 to 7 are on ``cfg_`` in cycles t + 3 to t + 10 and command 8 with bit 0 in cycle t + 11. The decoder takes no packet while it writes.
 
 L2 requests and returns
 -----------------------
 
-Each partition sends at most one request per cycle over ``req_``, with four credits, and the arbiter returns a ``req_credit`` for every request that leaves its queue. The arbiter picks one stream per cycle among those with an eligible queue head, in round robin, and stays with a stream for up to its weight of requests in a row. It issues whenever it holds an L2 credit, so L2 sees a request in every cycle in which one is waiting.
+Each partition sends at most one request per cycle over ``req_``, with five credits, and the arbiter returns a ``req_credit`` for every request that leaves its queue. A credit spent on a reservation in cycle c can be spent again in cycle c + 5, after the partition's request register, the write into the arbiter queue, the head compare, the arbiter's credit register and the partition's input register. Five credits therefore let a stream with lines to fetch be granted in every cycle, and the queue of eight entries holds all five. The arbiter picks one stream per cycle among those with an eligible queue head, in round robin, and stays with a stream for up to its weight of requests in a row. It issues whenever it holds an L2 credit, so L2 sees a request in every cycle in which one is waiting.
 
 An L2 return is registered in the north bar (edge 1), where its tag is decoded into one valid bit per partition, then at the partition (edge 2), and is written into the macros at edge 3.
 
@@ -208,18 +208,18 @@ The fill bus has a register in the north bar (edge 1) and one in the south bar (
 Reset
 -----
 
-``rst_n`` is asserted asynchronously into ``se_reset_sync``, two flops with asynchronous reset. Their output drives a register in the spine, which resets the spine, and a further register that drives each partition's ``rst_n``, which the partition registers once more. ASAP7's scan flops have no asynchronous reset, so everything past the synchronizer is reset synchronously. Every clock gate's enable includes its local reset, so gated registers are reset too.
+``rst_n`` is asserted asynchronously into ``se_reset_sync``, two flops with asynchronous reset. Their output drives a register in the spine, which resets the spine, and a further register that drives each partition's ``rst_n``, which the partition registers once more. ASAP7's scan flops have no asynchronous reset, so everything past the synchronizer is reset synchronously. A gated register with a reset branch has reset in its gate's enable. Other gated registers hold data that a reset valid bit qualifies.
 
 The minimum length of 80 cycles covers the 64-cycle L2 reply bound of the interface, the two synchronizer stages and the distribution stages, with margin. The input registers of ``l2_ret_valid``, ``l2_req_credit``, ``st_ack`` and ``pt_in_valid`` are held at zero in reset, so a late reply is dropped. The L2 credit count resets to ``L2_CREDITS`` = 64. The decoder raises ``dsc_ready`` only once the partitions have left reset.
 
 FIFO depth
 ----------
 
-``FIFO_LINES`` is the sizing parameter, allowed from 32 lines (twelve ``fakeregfile_32x46`` macros) to 64 (eight ``fakeregfile_64x64``). It was set after the first synthesis to bring the partition nearest the estimate of 24,000 cells. The first synthesis of the partition gave 38,427 cells at 64 lines and 34,311 at 32, so the depth is 32. The count stays well above the estimate at either depth, because the operand queue (4,096 flops), the rotator and three address generators were not in it, so the planned partition size is corrected to the synthesized count rather than cut. The synthesis record in runs/ has the figures.
+``FIFO_LINES`` is the sizing parameter, allowed from 32 lines (twelve ``fakeregfile_32x46`` macros) to 64 (eight ``fakeregfile_64x64``). It was set after the first synthesis to bring the partition nearest the estimate of 24,000 cells. The first synthesis of the partition gave 38,427 cells at 64 lines and 34,311 at 32, so the depth is 32. The count stays well above the estimate at either depth, because the operand queue (4,096 flops at the time, 4,608 now), the rotator and three address generators were not in it, so the planned partition size is corrected to the synthesized count rather than cut. The synthesis record in runs/ has the figures.
 
 At 32 lines a slot number has 5 bits, so the partition's ``ret_slot`` and ``req_slot`` pins are 5 bits wide and the L2 tag {stream, slot} is 7 bits. Wider pins would carry a constant bit, which the partition could not time or use.
 
-Four unit-stride streams need about 0.25 lines per cycle each, so with a round trip under 64 cycles a stream keeps about 16 lines in flight. With the 8 operands of the queue and the held line that fits in 32 slots, and the workload run measures the fill rate at this depth.
+Four unit-stride streams need about 0.25 lines per cycle each, so with a round trip under 64 cycles a stream keeps about 16 lines in flight. With the 9 operands of the queue and the held line that fits in 32 slots, and the workload run measures the fill rate at this depth.
 
 Floorplan
 ---------
