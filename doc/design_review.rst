@@ -547,3 +547,47 @@ The step of the top's ECO that takes drivers of nets across a partition twice as
      - minor
      - With H1, so that the committed ECO stays the one that ran.
      - None yet
+
+Review of the credit loops
+--------------------------
+
+The request link's five credits, the arbiter's eight-entry queues and the operand queue of nine entries (specification, Operand queue and credits, and L2 requests and returns), with the interface's new timing statements, were checked by a reviewer who had no part in them, against the requirements, the specification and the interface only. The reviewer counted every credit loop edge by edge and ran a cycle model of the request link and the arbiter written from the specification. The link credits and the operand queue were found to cover their loops, and D = 8, the revoke window and the 80-cycle reset to hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The L2 credit loop was not derived. A request in cycle r whose credit returns in cycle r + k can be followed on that credit in cycle r + k + 3, so 64 credits cover k up to 61. With credit and data both 63 cycles after the request the four streams fill at 64/66 of a line per cycle, not one.
+     - minor
+     - The loop is derived in the specification and the interface gives the rate for late credits. The requirement's one line per cycle holds while L2 returns each credit within 61 cycles. A block with registered ports cannot cover k = 63 with 64 credits, so this stays a condition on L2.
+     - A workload run with data and credit k cycles after the request gave 1.000 at k = 61, 0.985 at 62 and 0.970 at 63 (trial bench, not kept)
+   * - L2
+     - The interface said that requests reserved before an abort leave within 7 cycles. With four busy streams at weight 1 they leave in the stream's turns, every fourth cycle, up to 20 cycles after the transfer, and later with larger weights elsewhere.
+     - minor
+     - Up to five such requests are sent in the stream's turns at the arbiter, and within 7 cycles only with no other stream waiting.
+     - None yet. No run aborts a stream of weight 1 while the other streams are busy.
+   * - L3
+     - The new statement that ``st_ready`` rises after a legal ``STORE_TAIL`` read as unconditional, which would allow a 17th store when 16 stores are unacknowledged across a new store descriptor.
+     - minor as text
+     - The rise is stated under the general rule (fewer than 16 unacknowledged). A trial bench that opened a new store stream with 16 stores unacknowledged saw ``st_ready`` stay low.
+     - every run checks ``st_ready`` against the count of unacknowledged stores
+   * - L4
+     - The specification said that the decoder writes the store generator and the arbiter over ``cfg_``, which would need 8 cycles for a store descriptor, against 3 cycles of ``dsc_ready`` low after a legal ``STORE_TAIL``.
+     - minor
+     - The specification says that the store generator and the arbiter take their descriptor and weights straight from the decoder's packet registers.
+     - None needed (documents)
+   * - L5
+     - The weights hold only while a stream's 32 slots cover its share of the round trip. At a long round trip a weight of 16 of 29 is capped by the stream's slots.
+     - minor
+     - The limit is stated next to the weights.
+     - ``stall`` checks the shares at a round trip of 6 cycles only
+   * - L6
+     - The loop derivations left out stages: the macro read and the rotator in the operand loop, the shared edge of the pop and the credit register in the request loop. The interface gave one packet every two cycles beside ``dsc_ready`` low for 2 cycles after each transfer.
+     - minor
+     - Every stage is named, and the packet rate is one every three cycles.
+     - None needed (documents)

@@ -171,7 +171,7 @@ Reset
 Descriptors
 -----------
 
-The core sends 128-bit packets on ``dsc_``. A packet is transferred in a cycle in which ``dsc_valid`` and ``dsc_ready`` are both high. ``dsc_valid`` may rise at any time and must then hold with the same data until the transfer. The block takes at most one packet every two cycles and is usually slower while it writes a descriptor to its stream. After a transfer, ``dsc_ready`` is low for 2 cycles, for 3 after a tail that follows its head, and for 11 after a legal ``LOAD_TAIL``.
+The core sends 128-bit packets on ``dsc_``. A packet is transferred in a cycle in which ``dsc_valid`` and ``dsc_ready`` are both high. ``dsc_valid`` may rise at any time and must then hold with the same data until the transfer. The block takes at most one packet every three cycles and is slower while it writes a descriptor to its stream. After a transfer, ``dsc_ready`` is low for 2 cycles, for 3 after a tail that follows its head, and for 11 after a legal ``LOAD_TAIL``.
 
 Bits 127 to 124 give the kind of packet.
 
@@ -284,7 +284,7 @@ Store stream
 - A push in cycle p presents the store's byte address on ``st_addr`` with ``st_valid`` high in cycle p + 2, exactly once.
 - The load-store unit acknowledges every store with one ``st_ack`` pulse, in push order. It must send the pulse only when an L2 read issued by this block after the pulse returns the store's data. A store written into a write-back L1D alone is not acknowledged.
 - At most 16 stores are unacknowledged. ``st_ready`` falls in the cycle after the push that reaches 16, and after the push of the stream's last operand.
-- ``st_ready`` rises in the cycle after the ``st_ack`` that leaves 15 stores unacknowledged, and in the 6th cycle after a legal ``STORE_TAIL``'s transfer.
+- While the other conditions hold, ``st_ready`` rises in the cycle after the ``st_ack`` that leaves 15 stores unacknowledged. A legal ``STORE_TAIL`` opens the stream from the 6th cycle after its transfer, so ``st_ready`` rises then if fewer than 16 stores are unacknowledged.
 - ``st_ready`` is low from the 3rd cycle after a ``STORE_HEAD`` or store ``CLOSE`` is transferred. A push taken before then, in the transfer's cycle included, is a store of the old descriptor.
 
 L2 port
@@ -292,7 +292,7 @@ L2 port
 
 - ``l2_req_valid`` is high for one cycle per request, with the line and the tag {stream, slot}. The block keeps a count of request credits, starting at 64 after reset, and issues only while it is above zero. Each ``l2_req_credit`` pulse adds one.
 - L2 returns every request exactly once, with its tag, in any order, and at most one return per cycle. Returns need no credit and are never refused.
-- L2 must answer within 64 cycles to sustain full rate, and it must answer every request before the reset rule above lets reset end.
+- L2 must answer every request before the reset rule above lets reset end. The block issues in every cycle in which a request waits as long as L2 returns each credit within 61 cycles of its request. For a request in cycle r whose credit returns in cycle r + k, the next request on that credit can be in cycle r + k + 3, so 64 credits cover k up to 61. Later credits slow the block to 64 requests in k + 3 cycles (64/65 of a line per cycle at k = 62 and 64/66 at k = 63).
 - A request whose line is covered by a store pushed in cycle p is held inside the block from cycle p + 4 until that store is acknowledged.
 
 Pass-through
@@ -321,9 +321,9 @@ The other places where requests meet:
    * - Both operand ports read one stream in one cycle
      - both get the same operand, and the stream advances once if either port advances
    * - Descriptor for a running stream
-     - the head packet aborts the stream. ``op_revoke`` of that stream pulses exactly 7 cycles after the head's transfer. Reads issued with credits received before that pulse return operands of the old descriptor. Credits received after it belong to the new descriptor, which starts once every return of the old one has arrived. Requests that the stream reserved before the abort took effect are still sent, up to 7 cycles after the transfer unless a store or the L2 credits hold them, and their returns are absorbed.
+     - the head packet aborts the stream. ``op_revoke`` of that stream pulses exactly 7 cycles after the head's transfer. Reads issued with credits received before that pulse return operands of the old descriptor. Credits received after it belong to the new descriptor, which starts once every return of the old one has arrived. Up to five requests that the stream reserved before the abort took effect are still sent, in the stream's turns at the arbiter, and their returns are absorbed. With no other stream waiting and nothing holding them, they leave within 7 cycles of the transfer.
    * - ``CLOSE`` of a stream with returns in flight
-     - ``op_revoke`` pulses 7 cycles after the transfer and the stream sends no further credit. Requests that the stream reserved before the abort took effect are still sent, up to 7 cycles after the transfer unless a store or the L2 credits hold them, and their returns are absorbed. A later descriptor for the stream starts after they have arrived.
+     - ``op_revoke`` pulses 7 cycles after the transfer and the stream sends no further credit. Up to five requests that the stream reserved before the abort took effect are still sent, in the stream's turns at the arbiter, and their returns are absorbed. With no other stream waiting and nothing holding them, they leave within 7 cycles of the transfer. A later descriptor for the stream starts after they have arrived.
    * - A stream reaches the end of its descriptor
      - the stream sends no further credit and stays open until closed or replaced
    * - Store covering a line of two streams

@@ -42,7 +42,7 @@ Each partition ``se_channel`` holds one load stream:
 
 The spine holds:
 
-- ``se_decode``, the packet decoder. It checks descriptors and writes them to a partition, the store generator or the arbiter over a 32-bit configuration bus (``cfg_``).
+- ``se_decode``, the packet decoder. It checks descriptors and writes a load descriptor to its partition over a 32-bit configuration bus (``cfg_``). The store generator and the arbiter take the store descriptor and the weights straight from the decoder's packet registers.
 - ``se_arbiter``, a weighted round-robin arbiter onto L2, with an eight-entry queue per stream, the L2 credit count and the 35-bit request register (a 28-bit line and a 7-bit tag, {stream, slot}).
 - ``se_retfan``, the return fan-out. It registers each L2 return and drives one shared return bus with a valid bit per partition.
 - ``se_store``, the store generator and the queue of 16 unacknowledged stores.
@@ -75,7 +75,7 @@ Operand queue and credits
 
 The assembler reads the new lines of each operand from the macros, one line per cycle, keeps the last line of the previous operand, and passes the operand's one or two lines through the rotator into an operand queue of 9 entries. Each queue entry holds the rotated 512-bit operand and the slot of its last line. The partition sends ``hd_credit`` once for every operand that enters the queue, and the spine forwards it to ``op_credit``.
 
-Credits are counted from operands in the queue, not from filled lines, because an operand that needs two new lines takes two macro reads. The queue covers the credit loop. A credit that the core spends on a read in cycle t can be spent again in cycle t + 9: the read pops the queue at edge t + 3, the freed entry takes the next operand from the macros, and its credit passes the partition's edge register and two south-bar registers to ``op_credit``. With 9 entries, and so 9 credits, a stream of one-line operands whose lines are filled can be read on every cycle. An operand that needs two new lines takes two macro reads, so its credit comes one cycle later.
+Credits are counted from operands in the queue, not from filled lines, because an operand that needs two new lines takes two macro reads. The queue covers the credit loop. A credit that the core spends on a read in cycle t can be spent again in cycle t + 9. The read pops the queue at edge t + 3, and the freed entry takes the next operand, read from the macros at edge t + 4 and rotated at edge t + 5. Its credit leaves the partition at edge t + 6 and passes two south-bar registers, so it is on ``op_credit`` in cycle t + 8 and the core counts it for reads from cycle t + 9. With 9 entries, and so 9 credits, a stream of one-line operands whose lines are filled can be read on every cycle. An operand that needs two new lines takes two macro reads, so its credit comes one cycle later.
 
 The operand queue costs 4,608 flops in each partition. It replaces the plan's scheme of credits per filled line, which let two back-to-back reads need two macro reads in one cycle.
 
@@ -196,7 +196,7 @@ For a head transferred in cycle t, command 8 with bit 1 is on ``cfg_`` in cycle 
 L2 requests and returns
 -----------------------
 
-Each partition sends at most one request per cycle over ``req_``, with five credits, and the arbiter returns a ``req_credit`` for every request that leaves its queue. A credit spent on a reservation in cycle c can be spent again in cycle c + 5, after the partition's request register, the write into the arbiter queue, the head compare, the arbiter's credit register and the partition's input register. Five credits therefore let a stream with lines to fetch be granted in every cycle, and the queue of eight entries holds all five. The arbiter picks one stream per cycle among those with an eligible queue head, in round robin, and stays with a stream for up to its weight of requests in a row. It issues whenever it holds an L2 credit, so L2 sees a request in every cycle in which one is waiting.
+Each partition sends at most one request per cycle over ``req_``, with five credits, and the arbiter returns a ``req_credit`` for every request that leaves its queue. A credit spent on a reservation in cycle c can be spent again in cycle c + 5. The request register loads at edge c + 1 and the arbiter queue at c + 2, and the head compare register at c + 3. The pop loads the L2 request register and the arbiter's credit register at edge c + 4, and the partition's input register at c + 5, from which the issuer spends the credit in the same cycle. Five credits therefore let a stream with lines to fetch be granted in every cycle, and the queue of eight entries holds all five. The arbiter picks one stream per cycle among those with an eligible queue head, in round robin, and stays with a stream for up to its weight of requests in a row. It issues whenever it holds an L2 credit, so L2 sees a request in every cycle in which one is waiting. An L2 credit spent in cycle c is back for a grant in cycle c + k + 3 when L2 returns it k cycles after the request, since the request leaves from a register and the credit enters through the input register and the arbiter's credit register. The 64 credits of L2 therefore keep one request a cycle going while k is 61 or less. The shares follow the weights while a stream's 32 slots cover its share of the round trip. A slot is held from its reservation until its operand has been read, so at long round trips a large weight is capped by the stream's slots and the other streams take the surplus.
 
 An L2 return is registered in the north bar (edge 1), where its tag is decoded into one valid bit per partition, then at the partition (edge 2), and is written into the macros at edge 3.
 
