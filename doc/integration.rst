@@ -206,7 +206,7 @@ The sequencer must keep these rules (interface, Reset):
 - ``rst_n`` also stays low until L2 has returned the data and the credit of every request that the block issued before ``rst_n`` fell. The 80 cycles cover this only while L2 answers within 64 cycles. If L2 cannot bound its replies, the sequencer must wait for L2 to report that nothing of this block is outstanding.
 - The core, its load-store unit and L1D are reset with the block, and L2 is not.
 
-The block cannot check the second rule itself. A reply that arrives after reset would fill a slot that was reserved again after it (design review, R7 and S3). While in reset the block ignores ``l2_ret_valid``, ``l2_req_credit``, ``st_ack``, ``pt_in_valid`` and every request from the core, and its ready, valid, credit, revoke and error outputs are low from the 4th rising edge after ``rst_n`` falls. ``dsc_ready`` rises 3 to 10 cycles after ``rst_n`` rises.
+The block cannot check the second rule itself. A reply that arrives after reset would fill a slot that was reserved again after it (design review, R7 and S3). While in reset the block ignores ``l2_ret_valid``, ``l2_req_credit``, ``st_ack``, ``pt_in_valid`` and every request from the core, and its ready, valid, credit, revoke and error outputs are low from the 4th rising edge after ``rst_n`` falls. ``dsc_ready`` rises 5 cycles after the cycle in which ``rst_n`` rises within its 470 ps budget, and may take one cycle more for a later release.
 
 The testbench's ``reset`` run holds reset for the minimum of 80 cycles in mid-traffic, and its ``latency`` run lets L2 answer in 120 to 150 cycles with reset held until L2 has answered (design review, R7 and S3).
 

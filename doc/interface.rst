@@ -165,7 +165,7 @@ Reset
 - ``rst_n`` must stay low for at least 80 cycles. It must also stay low until L2 has returned the data and the credit of every request that the block issued up to the 3rd cycle after ``rst_n`` fell, since requests stop only at the 4th rising edge. The 80 cycles cover the 64-cycle L2 round trip for which the block is sized, the synchronizer and the distribution stages. If L2 cannot bound its replies, the SoC's reset sequencer must wait for L2 to report that nothing of this block is outstanding.
 - From the 4th rising edge after ``rst_n`` falls, and until the block leaves reset, ``dsc_ready``, ``st_ready``, ``st_valid``, ``op_credit``, ``op_revoke``, ``l2_req_valid``, ``pt_out_valid`` and ``dsc_error`` are low.
 - While in reset the block ignores ``l2_ret_valid``, ``l2_req_credit``, ``st_ack``, ``pt_in_valid``, ``dsc_valid``, ``st_push`` and the operand requests. No port accepts a transfer.
-- ``dsc_ready`` rises no earlier than 3 and no later than 10 cycles after ``rst_n`` rises. After reset every stream and the store stream are closed, every arbiter weight is 1 and the L2 credit count is 64.
+- For ``rst_n`` rising in cycle t, ``dsc_ready`` rises in cycle t + 5, as long as the release meets the input budget of 470 ps like any other core-side input. A release that misses the budget may take one cycle more, because the synchronizer then resolves it one edge later. After reset every stream and the store stream are closed, every arbiter weight is 1 and the L2 credit count is 64.
 - ``op0_data``, ``op1_data``, ``pt_out_data`` and ``st_addr`` are not reset. They are defined only where this document says so.
 
 Descriptors

@@ -11,6 +11,7 @@ module capuchin_se_tb;
   localparam int     PASS_DATA     = 2;    // beat cycle to the pt_out cycle
   localparam int     STORE_DELAY   = 2;    // push to st_valid
   localparam int     RESET_CYCLES  = 80;
+  localparam int     READY_DELAY   = 5;    // rst_n rise to the cycle in which dsc_ready rises
   localparam int     MAX_CREDITS   = 9;
   localparam int     L2_CREDITS    = 64;
   localparam int     STORE_QUEUE   = 16;
@@ -381,6 +382,9 @@ module capuchin_se_tb;
     longint rise_cycle = 0;
     longint ready_cycle = NEVER;
     bit     ready_late = 0;
+    bit     ready_open = 0;     // release whose cycle t + 5 is still to come
+    int     releases = 0;
+    int     releases_checked = 0;
     bit     garbage = 0;
     bit     low_reported[8];
 
@@ -521,10 +525,15 @@ module capuchin_se_tb;
       if (finished)
         return;
       finished = 1;
+      if (releases == 0)
+        fail("the run never released reset");
+      if (ready_open)
+        fail($sformatf("run ended before dsc_ready was checked for rst_n rising in cycle %0d", rise_cycle));
       if (phase_now() == PHASE_RUN)
         for (int s = 0; s < 4; s++)
           pass_check_done(s);
       $display("FIGURE cycles %0d", cycle);
+      $display("reset releases %0d, dsc_ready rise checked after %0d", releases, releases_checked);
       $display("checked %0d reads, %0d L2 requests, %0d stores", reads_checked, requests_total, pushes_total);
       $display("fetch passes %0d, credits traced to their returns %0d, revokes required by a prefetched line %0d, revokes judged in a steady pass %0d",
                passes_started, credits_traced, prefetch_revokes, strict_revokes);
@@ -705,6 +714,9 @@ module capuchin_se_tb;
     // RESET EVENTS
     task on_fall();
       store_record st;
+      if (ready_open)
+        fail($sformatf("reset fell again before dsc_ready was checked for rst_n rising in cycle %0d", rise_cycle));
+      ready_open = 0;
       for (int s = 0; s < 4; s++) begin
         cur[s] = new(s, cycle);
         prev[s] = null;
@@ -749,6 +761,8 @@ module capuchin_se_tb;
       dut_credits = L2_CREDITS;
       ready_cycle = NEVER;
       ready_late = 0;
+      ready_open = 1;
+      releases++;
       for (int s = 0; s < 4; s++) begin
         cur[s] = new(s, cycle);
         closed_since[s] = cycle - 1000;
@@ -775,8 +789,9 @@ module capuchin_se_tb;
       end
     endtask
 
+    // After the release dsc_ready is left to ready_check, to avoid two errors for one early rise.
     task reset_checks();
-      check_low(0, dsc_ready, "dsc_ready");
+      check_low(0, dsc_ready && rise_cycle < fall_cycle, "dsc_ready");
       check_low(1, st_ready, "st_ready");
       check_low(2, st_valid, "st_valid");
       check_low(3, |op_credit, "op_credit");
@@ -786,16 +801,27 @@ module capuchin_se_tb;
       check_low(7, |dsc_error, "dsc_error");
     endtask
 
+    // Every release of the bench meets the input budget, because rst_n is
+    // driven like the other inputs. A late release could add a cycle.
     task ready_check();
+      longint due = rise_cycle + READY_DELAY;
       if (ready_cycle != NEVER)
         return;
       if (dsc_ready) begin
         ready_cycle = cycle;
-        if (cycle < rise_cycle + 3)
-          fail($sformatf("dsc_ready rose %0d cycles after rst_n", cycle - rise_cycle));
-      end else if (cycle > rise_cycle + 10 && !ready_late) begin
+        if (ready_late)
+          note($sformatf("dsc_ready rose in cycle %0d, %0d cycles after rst_n", cycle, cycle - rise_cycle));
+        else if (cycle < due)
+          fail($sformatf("dsc_ready rose early in cycle %0d, %0d cycles after rst_n rose in cycle %0d, expected in cycle %0d",
+                         cycle, cycle - rise_cycle, rise_cycle, due));
+      end else if (cycle >= due && !ready_late) begin
         ready_late = 1;
-        fail($sformatf("dsc_ready not high within 10 cycles of rst_n rising in cycle %0d", rise_cycle));
+        fail($sformatf("dsc_ready late: still low in cycle %0d, %0d cycles after rst_n rose in cycle %0d", cycle,
+                       cycle - rise_cycle, rise_cycle));
+      end
+      if (ready_open && (dsc_ready || ready_late)) begin
+        ready_open = 0;
+        releases_checked++;
       end
     endtask
 
@@ -1652,9 +1678,10 @@ module capuchin_se_tb;
       end
       ph = phase_now();
       measure_checks();
+      if (seen_fall && rise_cycle >= fall_cycle)
+        ready_check();
 
       if (ph == PHASE_RUN) begin
-        ready_check();
         error_checks();
         read_checks();
         fill_checks(1);
