@@ -118,34 +118,45 @@ puts [summary "before swaps"]
 # taking its own pads and its driver one flavour faster, which needs no new
 # wire. A leaf can only be made earlier this way, and a swap is taken back
 # where hold at the leaf's registers falls under the margin.
+# CLOCK SLEW
+# Clock nets near the clock-path slew limit first, at both levels.
+# Sign-off's extraction read a spine tree net at 62.4 ps against the SDC's
+# 60 ps, where the tree stage had estimated under 50 ps (top-shared), and
+# partition leaves of the operand queue at up to 61.9 ps (part-credits
+# first pass). The driver of each net over the limit at SS is taken one
+# flavour faster, and once more where one step is not enough.
+if {[info exists vt_clock_slew]} {
+  foreach pass {1 2} {
+    set slow_clock 0
+    foreach net [$dbblock getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [loads_of $net]] == 0} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+      set slew [clock_slew $net]
+      if {$slew <= $vt_clock_slew} continue
+      set inst [$driver getInst]
+      set from [[$inst getMaster] getName]
+      set to [faster $from]
+      puts [format "clock slew: %s drives %s at %.1f ps%s" [$inst getName] [$net getName] $slew [expr {$to eq "" ? ", no faster flavour" : ", to $to"}]]
+      if {$to eq ""} continue
+      $inst swapMaster [$db findMaster $to]
+      if {[dict exists $swaps [$inst getName]]} {
+        dict set swaps [$inst getName] [list [lindex [dict get $swaps [$inst getName]] 0] $to]
+      } else {
+        dict set swaps [$inst getName] [list $from $to]
+      }
+      incr slow_clock
+    }
+    puts "clock slew pass $pass: $slow_clock clock drivers swapped"
+  }
+}
+
 if {[info exists vt_clock_trim] && $vt_clock_trim} {
   source flow/lib/clock_ports.tcl
   map_clock_pins
   set partition_file $partition_build/${partition_master}_insertion.txt
   set partition_clock_pins [partition_clock_pins $partition_master]
   set corners {SS FF}
-
-  # Clock nets near the clock-path slew limit first. Sign-off's extraction
-  # read a spine tree net at 62.4 ps against the SDC's 60 ps, where the
-  # tree stage had estimated under 50 ps (top-shared). The driver of each
-  # net over 55 ps at SS is taken one flavour faster.
-  set slow_clock 0
-  foreach net [$dbblock getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [loads_of $net]] == 0} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
-    set slew [clock_slew $net]
-    if {$slew <= $vt_clock_slew} continue
-    set inst [$driver getInst]
-    set from [[$inst getMaster] getName]
-    set to [faster $from]
-    puts [format "clock trim: %s drives %s at %.1f ps%s" [$inst getName] [$net getName] $slew [expr {$to eq "" ? ", no faster flavour" : ", to $to"}]]
-    if {$to eq ""} continue
-    $inst swapMaster [$db findMaster $to]
-    dict set swaps [$inst getName] [list $from $to]
-    incr slow_clock
-  }
-  puts "clock trim: $slow_clock clock drivers swapped for slew"
 
   # Partition pins next, then the leaves against them
   foreach {inst from to} [balance_partition_pins $partition_clock_pins $corners] {

@@ -58,8 +58,10 @@ map_clock_pins
 
 # SLEW AND BALANCE
 # Tree nets are split above 50 ps at SS, short of the 60 ps of the
-# constraints, since routing adds some.
-split_slow_nets $leaf_drivers 50.0 $leaf_buffer
+# constraints, since routing adds some. The splits are BUFx24s: the root's
+# net is the one that needs a split, and a BUFx12 there gave up to 79 ps
+# at the four buffers below it once routed.
+split_slow_nets $leaf_drivers 50.0 $root_buffer
 balance_leaves $leaf_drivers $pad_buffer
 
 global_connect

@@ -55,6 +55,8 @@ set eco_wire_cap_scale 2.0
 set vt_setup_margin 10
 set vt_hold_margin 8
 set vt_rounds 5
+# Clock nets held 5 ps under the SDC's clock-path slew limit
+set vt_clock_slew 55.0
 
 # The partition's own tree is not padded again in the ECO.
 set eco_leaf_balance 0
