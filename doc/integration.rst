@@ -3,7 +3,7 @@ Capuchin-SE integration notes
 
 Capuchin-SE is delivered to the SoC as one hard block, ``capuchin_se``, placed between L2 and its DSP core. L2 and the incoming fill bus meet it on the north edge. The core, the load-store unit and the outgoing fill bus meet it on the south edge. Inside, four hardened partitions ``se_channel`` sit around a spine of top-level logic, and the SoC sees none of that structure. The ports and their behaviour are specified in the interface document, and the rules below are the ones that the SoC, L2 and the load-store unit must keep.
 
-Every figure names the run that gave it. The current layout is that of runs ``part-mesh`` and ``top-trim`` (runs record "Mesh for the drop across the levels"), built by ``make signoff`` from a clean clone, with the top's vt stage run again for a partial clock trim. Sign-off gives SIGNOFF PASS at both levels, and the project's own checks pass at both levels, the IR drop across the levels (``make ir-levels``) included. Where a figure is older, the section names its run.
+Every figure names the run that gave it. The current layout is that of runs ``part-credits`` and ``top-credits`` (runs record "Credit loops"), built by ``make finish-se_channel`` and ``make signoff`` in one clone. Sign-off gives SIGNOFF PASS at both levels, and the project's own checks pass at both levels, the IR drop across the levels (``make ir-levels``) included. Where a figure is older, the section names its run.
 
 Outline and pins
 ----------------
@@ -62,7 +62,7 @@ Clock
 
 Port timing is counted from the mean clock arrival at the top's own registers, which hold every functional port. This mean is the block's insertion delay as the SoC sees it. The SoC's tree must clock the registers on the other side of every port at the same time, so it must reach ``clk`` early by that insertion delay at every corner. A difference between the two arrivals comes straight out of the port budgets below.
 
-The figures in this section are from ``make clock-check`` on both levels read flat in run ``top-trim``.
+The figures in this section are from ``make clock-check`` on both levels read flat in run ``top-credits``.
 
 .. list-table::
    :header-rows: 1
@@ -71,28 +71,28 @@ The figures in this section are from ``make clock-check`` on both levels read fl
      - SS
      - TT
      - FF
-   * - mean arrival at the top's 6,351 registers (ps), the reference for port timing
-     - 631.2
-     - 466.0
-     - 369.0
+   * - mean arrival at the top's 6,891 register clock pins (ps), the reference for port timing
+     - 625.9
+     - 461.6
+     - 365.2
    * - spread of the top's registers (ps)
-     - 609.7 to 667.6
-     - 451.7 to 491.6
-     - 354.4 to 392.4
+     - 602.5 to 650.0
+     - 448.2 to 480.4
+     - 353.5 to 379.9
    * - spread of the partitions' registers (ps)
-     - 607.1 to 666.6
-     - 451.3 to 495.3
-     - 356.6 to 396.0
+     - 606.0 to 655.4
+     - 452.6 to 494.1
+     - 361.6 to 400.0
    * - slew at the ``clk`` pin (ps)
-     - 23.7
-     - 15.7
-     - 11.8
-   * - register pairs across the partition ports over 30 ps, of 7,128
-     - 0 (worst 25.5)
-     - 0 (worst 14.8)
-     - 0 (worst 18.7)
+     - 23.5
+     - 15.5
+     - 11.7
+   * - register pairs across the partition ports over 30 ps, of 7,664
+     - 0 (worst 23.3)
+     - 0 (worst 21.7)
+     - 0 (worst 26.3)
 
-The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in run ``top-trim`` (34.0 ps at SS, 23.6 ps at TT, 19.8 ps at FF).
+The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in run ``top-credits`` (24.1 ps at SS, 18.8 ps at TT, 14.7 ps at FF).
 
 The SDC models the driver of ``clk`` as a ``BUFx2``. The pin drives one BUFx24 beside it, the root of the top's trunk, so its slew stays under 25 ps at SS. The SoC's clock driver must give 60 ps or less at ``clk``, into 2.40 fF at SS, the pin capacitance of the top's timing view (run ``top-branch``).
 
@@ -148,7 +148,7 @@ Every functional port is registered in the spine or in one of the bars, with at 
 
 Every input is driven by a ``BUFx2`` and every output carries 5 fF in the analysis. A weaker driver or a heavier load in the SoC takes slack away.
 
-The worst slack of each interface in run ``top-trim`` is below, from sign-off's slack for each endpoint (``make port-timing``, which prints this table). An input counts the endpoints whose worst path starts at one of its ports, and an output the ports themselves. Hold is the worse of SS and FF. These figures depend on the top's clock tree and will change with it.
+The worst slack of each interface in run ``top-credits`` is below, from sign-off's slack for each endpoint (``make port-timing``, which prints this table). An input counts the endpoints whose worst path starts at one of its ports, and an output the ports themselves. Hold is the worse of SS and FF. These figures depend on the top's clock tree and will change with it.
 
 .. list-table::
    :header-rows: 1
@@ -159,41 +159,41 @@ The worst slack of each interface in run ``top-trim`` is below, from sign-off's 
      - Hold in (ps)
      - Hold out (ps)
    * - L2
-     - 32.5
-     - 27.6
-     - 25.2
-     - 122.9
+     - 57.0
+     - 27.0
+     - 20.5
+     - 131.7
    * - fill bus
-     - 27.8
-     - 127.3
-     - 29.8
-     - 97.7
+     - 46.8
+     - 101.0
+     - 29.3
+     - 89.4
    * - descriptors
-     - 219.4
-     - 447.8
-     - 23.0
-     - 67.8
+     - 193.0
+     - 467.5
+     - 23.1
+     - 64.2
    * - operands
-     - 91.5
-     - 353.0
-     - 11.1
-     - 54.0
+     - 139.1
+     - 297.1
+     - 14.9
+     - 50.3
    * - stores
-     - 116.9
-     - 334.2
-     - 31.8
-     - 57.7
+     - 77.2
+     - 372.9
+     - 17.3
+     - 59.5
    * - scan, in ``func``
-     - 219.3
-     - 105.8
-     - 16.2
-     - 155.0
+     - 199.8
+     - 93.5
+     - 13.7
+     - 154.1
 
-Inputs that start no endpoint's worst path, whose own slack is therefore not in the table: setup at SS ``op0_req_advance``, ``op1_req_advance``; hold at SS ``l2_ret_tag[6]``, ``op1_req_advance``; hold at FF ``l2_ret_tag[6]``, ``op1_req_advance``.
+Inputs that start no endpoint's worst path, whose own slack is therefore not in the table: setup at SS ``l2_ret_tag[5]``, ``op0_req_advance``, ``op1_req_advance``; hold at SS ``l2_ret_tag[6]``, ``op0_req_advance``; hold at FF ``l2_ret_tag[6]``, ``op0_req_advance``.
 
-In ``shift`` the worst setup slack at the ports is 6.38 ns (``pt_in_data[476]``) and the worst hold slack is 45.1 ps (``pt_in_data[287]``), both at SS.
+In ``shift`` the worst setup slack at the ports is 6.37 ns (``st_push``) and the worst hold slack is 29.4 ps (``pt_in_data[272]``), both at SS.
 
-``rst_n`` meets its recovery check with 683.1 ps to spare at SS (2 endpoints, worst ``u_reset_sync.u_second/SETN``). No removal or hold check starts at ``rst_n``.
+``rst_n`` meets its recovery check with 691.0 ps to spare at SS (2 endpoints, worst ``u_reset_sync.u_second/SETN``). No removal or hold check starts at ``rst_n``.
 
 Reset
 -----
@@ -209,6 +209,14 @@ The sequencer must keep these rules (interface, Reset):
 The block cannot check the second rule itself. A reply that arrives after reset would fill a slot that was reserved again after it (design review, R7 and S3). While in reset the block ignores ``l2_ret_valid``, ``l2_req_credit``, ``st_ack``, ``pt_in_valid`` and every request from the core, and its ready, valid, credit, revoke and error outputs are low from the 4th rising edge after ``rst_n`` falls. ``dsc_ready`` rises 5 cycles after the cycle in which ``rst_n`` rises within its 470 ps budget, and may take one cycle more for a later release.
 
 The testbench's ``reset`` run holds reset for the minimum of 80 cycles in mid-traffic, and its ``latency`` run lets L2 answer in 120 to 150 cycles with reset held until L2 has answered (design review, R7 and S3).
+
+Credits
+-------
+
+Two credit loops run through the SoC, and both set the block's rate (interface, L2 port and Reading operands).
+
+- L2 grants 64 request credits. The block keeps one request a cycle going while L2 returns each credit within 61 cycles of its request. A credit returned 62 or 63 cycles after its request gives 64 requests in 65 or 66 cycles (design review, L1).
+- The core holds up to 9 operand credits of each stream, so its count of a stream must reach 9. With them one stream of one-line operands can be read on every cycle.
 
 Store acknowledgement
 ---------------------
@@ -226,16 +234,16 @@ Pass-through
 
 The fill bus from L2 to L1D passes through the block on two registers, one in the north bar and one in the south bar. A beat on ``pt_in`` in cycle t appears on ``pt_out`` in cycle t + 2 and is captured downstream at edge t + 3, so the bus takes 3 cycles against the load-store team's limit of 4. Beats keep their order and one can be taken on every cycle. ``pt_out_data`` is defined only while ``pt_out_valid`` is high. Both registers are clock-gated by the valid bit, the north one in groups of 64 bits.
 
-The testbench measured a latency of exactly 3 cycles on every beat, on the RTL (``FIGURE pass_latency`` in the release run) and on the routed netlists of both levels (``make gate-latency`` in run ``top-trim``). Each side of the bus has an outside delay of 530 ps, and the worst slacks at its ports are in the port timing table. The route from the north bar to the south bar is inside the top's figures and is not reported on its own.
+The testbench measured a latency of exactly 3 cycles on every beat, on the RTL (``FIGURE pass_latency`` in the release run) and on the routed netlists of both levels (``make gate-latency`` in run ``top-credits``). Each side of the bus has an outside delay of 530 ps, and the worst slacks at its ports are in the port timing table. The route from the north bar to the south bar is inside the top's figures and is not reported on its own.
 
 Scan
 ----
 
 The block has 32 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through spine segment k and then through chain k mod 8 of partition k / 8. Every flop but the first stage of the reset synchronizer is a scan flop, and every clock gate takes ``scan_en`` as its test enable. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` high. Capture runs at the functional clock and is timed as ``func``.
 
-- The chains hold 1,293 to 1,295 flops at the top and 1,095 to 1,096 in each partition, against a limit of 1,600.
-- The scan shift simulation passes on all 32 chains of the top's routed netlist with the partitions' routed netlist inside, and on the 8 chains of the partition (``make scan-sim`` in runs ``top-trim`` and ``part-mesh``).
-- In ``shift`` at the ports, setup has 6.38 ns of slack at SS and hold 45.1 ps (``pt_in_data[287]``), and inside the block sign-off's hold meets in ``shift`` at every corner (+8.4 ps at FF), all in run ``top-trim``.
+- The chains hold 1,375 to 1,377 flops at the top and 1,160 to 1,161 in each partition, against a limit of 1,600.
+- The scan shift simulation passes on all 32 chains of the top's routed netlist with the partitions' routed netlist inside, and on the 8 chains of the partition (``make scan-sim`` in runs ``top-credits`` and ``part-credits``).
+- In ``shift`` at the ports, setup has 6.37 ns of slack at SS and hold 29.4 ps (``pt_in_data[272]``), and inside the block sign-off's hold meets in ``shift`` at every corner (+5.0 ps at FF), all in run ``top-credits``.
 
 ``scan_en`` is held constant by case analysis in each mode (0 in ``func``, 1 in ``shift``), so sign-off times no change of ``scan_en``. The top fans it out through a buffer tree to the spine and the four partitions. ``make scan-enable-timing`` lifts the case and times the tree flat with both levels' parasitics at SS (run ``top-branch``). ``scan_en`` must change at least 2.64 ns before a ``clk`` edge at the pin and no sooner than 0.61 ns after one, over 45,038 scan-enable pins. A change of ``scan_en`` therefore needs at least 3.25 ns between the ``clk`` edges around it, which shift at 100 MHz gives. At 850 MHz that is more than two periods, so the switch between shift and capture needs a gap in the clock.
 
@@ -253,7 +261,7 @@ We assume that the SoC feeds M9 from 16 um bump pads, 50 um apart for each rail,
 
 Sign-off feeds the grid at points along the M9 straps under each pad, generated by ``make sources``. A strap counts as fed when its centre lies within 8 um of the pad's centre. If the SoC's bump plan differs, the IR figures below do not hold, and the drop across the levels is sensitive to it. In the estimate made before the rebuild (on the routed databases of ``part-vt`` and ``top-branch`` with only the grid replaced), the array tolerated a shift of 1.3 um either way in x and in y, and of 3 um north (VDD and VSS at most 2.75% and 2.97%). A shift of 3 um south gave 3.24% on VSS and one of 3 um in x 4.76% on VSS, the rails swapped gave 3.72% on VDD and the other checkerboard (VDD on even columns and odd rows) gave 3.22% on VDD.
 
-The 3% static IR drop of each rail is shared as 2.5% for the top and 0.5% for the partition, because their drops add. Sign-off adds the 2 mW of each register file to the power that its Liberty view gives at the workload's activity, so each register file counts 6.7 mW, 80.7 mW of a partition's 88.8 mW. The drop figures are therefore higher than a flat 2 mW a register file would give.
+The 3% static IR drop of each rail is shared as 2.5% for the top and 0.5% for the partition, because their drops add. Sign-off adds the 2 mW of each register file to the power that its Liberty view gives at the workload's activity, so each register file counts 6.7 mW, 80.7 mW of a partition's 88.7 mW. The drop figures are therefore higher than a flat 2 mW a register file would give.
 
 .. list-table::
    :header-rows: 1
@@ -262,22 +270,22 @@ The 3% static IR drop of each rail is shared as 2.5% for the top and 0.5% for th
      - Value
      - Run
    * - Block power at TT, partitions included
-     - 384.8 mW
-     - ``top-trim``
+     - 383.6 mW
+     - ``top-credits``
    * - Partition power at TT, register files included
-     - 88.8 mW
-     - ``part-mesh``
+     - 88.7 mW
+     - ``part-credits``
    * - Top's static IR drop in sign-off, limit 2.5%
-     - VDD 0.90%, VSS 0.72%
-     - ``top-trim``
+     - VDD 0.85%, VSS 0.77%
+     - ``top-credits``
    * - Partition's static IR drop in sign-off, limit 0.5%
-     - VDD 0.26%, VSS 0.34%
-     - ``part-mesh``
+     - VDD 0.26%, VSS 0.27%
+     - ``part-credits``
    * - Static IR drop across the levels (``make ir-levels``), limit 3%
      - VDD 2.75% (``u_ch1``), VSS 2.87% (``u_ch0``)
-     - ``top-trim``
+     - ``top-credits``
 
-The power comes from the activity of the testbench's workload run (seed 1, 4,347 cycles at 1.176 ns, with the four streams filling at 1.0 line per cycle and 1,305 stores). Sign-off's analysis of the top ties all supply pin shapes of a partition together, as if the partition's grid had no resistance, and the partition's own analysis holds each whole pin at the supply. ``make ir-levels`` feeds each partition only where the top's M5-to-M8 stacks land and adds the two levels' drops. The top drops 12 to 18 mV at the stacks over the partitions and the partition 2.6 mV, so VSS has 0.9 mV of margin at ``u_ch0``. The figure holds only for the bump plan above.
+The power comes from the activity of the testbench's workload run (seed 1, 4,347 cycles at 1.176 ns, with the four streams filling at 1.0 line per cycle and 1,305 stores). Sign-off's analysis of the top ties all supply pin shapes of a partition together, as if the partition's grid had no resistance, and the partition's own analysis holds each whole pin at the supply. ``make ir-levels`` feeds each partition only where the top's M5-to-M8 stacks land and adds the two levels' drops. The top drops 12 to 18 mV at the stacks over the partitions and the partition 2.6 mV (``top-credits``), so VSS has 0.9 mV of margin at ``u_ch0``. The figure holds only for the bump plan above.
 
 Estimates
 ---------
@@ -297,4 +305,4 @@ Views
 Open items
 ----------
 
-None of the targets is missed in runs ``part-mesh`` and ``top-trim``. The drop across the levels has 0.9 mV of margin on VSS, so it rests on the bump plan that the Power section gives.
+None of the targets is missed in runs ``part-credits`` and ``top-credits``. The L2 credit loop keeps one request a cycle going only while L2 returns each credit within 61 cycles of its request (Credits above). The drop across the levels has 0.9 mV of margin on VSS, so it rests on the bump plan that the Power section gives.

@@ -257,7 +257,7 @@ Leaf drivers
   Every register sits one cell below its tree. A clock gate is cloned once for every group of up to 16 of its registers within 24 um (halving the group's bounding box at the median), and each clone, an ICGx5, is placed at its group's centre. Clones share the enable and the test enable of the original gate. Free-running registers get a BUFx6f for each such group, and each register-file clock pin (25 fF) a BUFx12 of its own. A leaf net then carries about 15 fF, which an ICGx5 drives with 45 to 55 ps of slew at SS.
 
 Partition tree
-  A BUFx24 at the clock pin drives a tree that is built by halving as well: eight leaf drivers to a BUFx12, eight of those to a BUFx16f, and upwards four to a BUFx24, until the root drives four. Each net stays near 30 fF. About 800 leaf drivers give three levels below the root, so every register sees the port, the root, three tree buffers and its leaf driver. At SS a buffer stage costs 40 to 55 ps, which gives about 300 ps to the earliest register. A tree net over 50 ps of slew at SS is split, which adds a stage to that branch.
+  A BUFx24 at the clock pin drives a tree that is built by halving as well: eight leaf drivers to a BUFx12, eight of those to a BUFx16f, and upwards four to a BUFx24, until the root drives four. Each net stays near 30 fF. About 800 leaf drivers give three levels below the root, so every register sees the port, the root, three tree buffers and its leaf driver. At SS a buffer stage costs 40 to 55 ps, which gives about 300 ps to the earliest register. A tree net over 50 ps of slew at SS is split by a BUFx24, which adds a stage to that branch. After routing, the vt stage takes every clock driver whose net is over 55 ps at SS one flavour faster, and once more where that is not enough, at both levels.
 
 Balance
   Leaves differ by wire and load, by up to 70 ps at SS. Each leaf driver gets BUFx2 pads ahead of it towards a target at the 90th percentile of the leaves' mean arrivals, counted so that no leaf passes the target. A few far leaves therefore stay up to about 15 ps late instead of setting the insertion delay for all.
