@@ -48,7 +48,7 @@ First review
    * - R7
      - A reset in mid-traffic let an L2 reply from before the reset fill a slot that was reserved again after it.
      - serious
-     - The reset is at least 80 cycles and lasts until L2 has answered, L2 inputs are ignored in reset, and the credit count resets to 64 (see S3).
+     - The reset is at least 80 cycles and lasts until L2 has answered, L2 inputs are ignored in reset, and the credit count resets to the full grant (see S3).
      - ``reset`` (minimum length in mid-traffic, access in the first cycle after reset, random start state)
    * - R8
      - A stream idle through reset kept the old value of its clock-gated state, so ``req_valid`` could come out unknown.
@@ -564,8 +564,8 @@ The request link's five credits, the arbiter's eight-entry queues and the operan
    * - L1
      - The L2 credit loop was not derived. A request in cycle r whose credit returns in cycle r + k can be followed on that credit in cycle r + k + 3, so 64 credits cover k up to 61. With credit and data both 63 cycles after the request the four streams fill at 64/66 of a line per cycle, not one.
      - minor
-     - The loop is derived in the specification and the interface gives the rate for late credits. The requirement's one line per cycle holds while L2 returns each credit within 61 cycles. A block with registered ports cannot cover k = 63 with 64 credits, so this stays a condition on L2.
-     - A workload run with data and credit k cycles after the request gave 1.000 at k = 61, 0.985 at 62 and 0.970 at 63 (trial bench, not kept)
+     - The loop is derived in the specification. A block with registered ports cannot cover k = 63 with 64 credits, so L2 grants 66, one for each cycle of the loop at k = 63 (interface, L2 port).
+     - ``stall`` (four streams with data and credit 62 and then 63 cycles after each request, a return in each of 6,000 cycles). It fails on the 64-credit RTL at 0.985 and 0.970.
    * - L2
      - The interface said that requests reserved before an abort leave within 7 cycles. With four busy streams at weight 1 they leave in the stream's turns, every fourth cycle, up to 20 cycles after the transfer, and later with larger weights elsewhere.
      - minor
@@ -591,3 +591,37 @@ The request link's five credits, the arbiter's eight-entry queues and the operan
      - minor
      - Every stage is named, and the packet rate is one every three cycles.
      - None needed (documents)
+
+Review of the L2 credit grant
+-----------------------------
+
+The grant of 66 L2 credits (interface, L2 port) was checked by a reviewer who had no part in it, against the requirements, the plan, the specification and the interface only. The reviewer recounted the loop edge by edge and ran a cycle model written from the specification. The model gave 0.985 and 0.970 lines per cycle at k = 62 and 63 with 64 credits, and one line per cycle for every k up to 63 with 66, with the credit together with the data or ahead of it. A reset asserted with 66 requests outstanding was found to clear them inside the 80 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The specification gave one name, the arbiter's credit register, to the link credit register and to the register behind the L2 credit input. Read as an extra stage ahead of the count, the loop is k + 4 and 66 credits give 66/67 of a line per cycle at k = 63.
+     - minor as text
+     - The stage is named the L2 credit count, which the grant reads.
+     - None needed (documents)
+   * - G2
+     - The interface said that L2 must accept 66 outstanding requests without saying what outstanding means. With credits returned one cycle after the request and data 300 cycles later, one request is without its credit and 128 are unanswered, each with its own tag, so an L2 return table sized at 66 overflows.
+     - minor
+     - L2 holds 66 requests whose credit it has not returned, and up to 128 requests with distinct tags can be unanswered at once.
+     - every run checks that no tag is reused while its request is unanswered
+   * - G3
+     - The interface's reset rule spoke of the 64-cycle round trip for which the block is sized. The block is sized for a round trip under 64 cycles, and a fixed round trip of 64 gives 66/67 of a line per cycle.
+     - minor as text
+     - The 80 cycles are said to cover L2 replies up to 64 cycles after the request.
+     - None needed (documents)
+   * - G4
+     - The specification said that the shares follow the weights while a stream's 32 slots cover its share of the round trip. With weights 5, 2, 2 and 2 at k = 63, stream 0 should take 5/11 of 63 cycles, 28.6 lines, under 32 slots, but the model gave 0.39, 0.20, 0.20 and 0.20, because a slot is held about k + 16 cycles.
+     - minor
+     - The cap of about 31/(k + 16) lines per cycle for one stream is stated next to the weights.
+     - None yet. ``stall`` checks the shares at a round trip of 6 cycles only.

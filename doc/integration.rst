@@ -203,7 +203,7 @@ Reset
 The sequencer must keep these rules (interface, Reset):
 
 - ``rst_n`` stays low for at least 80 cycles of ``clk``, and ``clk`` runs throughout, because everything past the synchronizer is reset synchronously.
-- ``rst_n`` also stays low until L2 has returned the data and the credit of every request that the block issued before ``rst_n`` fell. The 80 cycles cover this only while L2 answers within 64 cycles. If L2 cannot bound its replies, the sequencer must wait for L2 to report that nothing of this block is outstanding.
+- ``rst_n`` also stays low until L2 has returned the data and the credit of every request that the block issued up to the 3rd cycle after ``rst_n`` fell. The 80 cycles cover this only while L2 answers within 64 cycles. If L2 cannot bound its replies, the sequencer must wait for L2 to report that nothing of this block is outstanding.
 - The core, its load-store unit and L1D are reset with the block, and L2 is not.
 
 The block cannot check the second rule itself. A reply that arrives after reset would fill a slot that was reserved again after it (design review, R7 and S3). While in reset the block ignores ``l2_ret_valid``, ``l2_req_credit``, ``st_ack``, ``pt_in_valid`` and every request from the core, and its ready, valid, credit, revoke and error outputs are low from the 4th rising edge after ``rst_n`` falls. ``dsc_ready`` rises 5 cycles after the cycle in which ``rst_n`` rises within its 470 ps budget, and may take one cycle more for a later release.
@@ -215,7 +215,7 @@ Credits
 
 Two credit loops run through the SoC, and both set the block's rate (interface, L2 port and Reading operands).
 
-- L2 grants 64 request credits. The block keeps one request a cycle going while L2 returns each credit within 61 cycles of its request. A credit returned 62 or 63 cycles after its request gives 64 requests in 65 or 66 cycles (design review, L1).
+- L2 grants 66 request credits, so it must hold 66 requests whose credit it has not returned. A credit can be spent again three cycles after it returns, so 66 credits keep one request a cycle going while L2 returns each credit within 63 cycles of its request.
 - The core holds up to 9 operand credits of each stream, so its count of a stream must reach 9. With them one stream of one-line operands can be read on every cycle.
 
 Store acknowledgement

@@ -162,10 +162,10 @@ Reset
 
 ``rst_n`` is the reset of the core cluster. It is asserted asynchronously and released through a two-flop synchronizer, and then a pipelined synchronous reset reaches the spine and the four partitions.
 
-- ``rst_n`` must stay low for at least 80 cycles. It must also stay low until L2 has returned the data and the credit of every request that the block issued up to the 3rd cycle after ``rst_n`` fell, since requests stop only at the 4th rising edge. The 80 cycles cover the 64-cycle L2 round trip for which the block is sized, the synchronizer and the distribution stages. If L2 cannot bound its replies, the SoC's reset sequencer must wait for L2 to report that nothing of this block is outstanding.
+- ``rst_n`` must stay low for at least 80 cycles. It must also stay low until L2 has returned the data and the credit of every request that the block issued up to the 3rd cycle after ``rst_n`` fell, since requests stop only at the 4th rising edge. The 80 cycles cover L2 replies up to 64 cycles after the request, the synchronizer and the distribution stages. If L2 cannot bound its replies, the SoC's reset sequencer must wait for L2 to report that nothing of this block is outstanding.
 - From the 4th rising edge after ``rst_n`` falls, and until the block leaves reset, ``dsc_ready``, ``st_ready``, ``st_valid``, ``op_credit``, ``op_revoke``, ``l2_req_valid``, ``pt_out_valid`` and ``dsc_error`` are low.
 - While in reset the block ignores ``l2_ret_valid``, ``l2_req_credit``, ``st_ack``, ``pt_in_valid``, ``dsc_valid``, ``st_push`` and the operand requests. No port accepts a transfer.
-- For ``rst_n`` rising in cycle t, ``dsc_ready`` rises in cycle t + 5, as long as the release meets the input budget of 470 ps like any other core-side input. A release that misses the budget may take one cycle more, because the synchronizer then resolves it one edge later. After reset every stream and the store stream are closed, every arbiter weight is 1 and the L2 credit count is 64.
+- For ``rst_n`` rising in cycle t, ``dsc_ready`` rises in cycle t + 5, as long as the release meets the input budget of 470 ps like any other core-side input. A release that misses the budget may take one cycle more, because the synchronizer then resolves it one edge later. After reset every stream and the store stream are closed, every arbiter weight is 1 and the L2 credit count is 66.
 - ``op0_data``, ``op1_data``, ``pt_out_data`` and ``st_addr`` are not reset. They are defined only where this document says so.
 
 Descriptors
@@ -290,9 +290,10 @@ Store stream
 L2 port
 -------
 
-- ``l2_req_valid`` is high for one cycle per request, with the line and the tag {stream, slot}. The block keeps a count of request credits, starting at 64 after reset, and issues only while it is above zero. Each ``l2_req_credit`` pulse adds one.
+- ``l2_req_valid`` is high for one cycle per request, with the line and the tag {stream, slot}. The block keeps a count of request credits, starting at 66 after reset, and issues only while it is above zero. Each ``l2_req_credit`` pulse adds one.
 - L2 returns every request exactly once, with its tag, in any order, and at most one return per cycle. Returns need no credit and are never refused.
-- L2 must answer every request before the reset rule above lets reset end. The block issues in every cycle in which a request waits as long as L2 returns each credit within 61 cycles of its request. For a request in cycle r whose credit returns in cycle r + k, the next request on that credit can be in cycle r + k + 3, so 64 credits cover k up to 61. Later credits slow the block to 64 requests in k + 3 cycles (64/65 of a line per cycle at k = 62 and 64/66 at k = 63).
+- L2 must hold 66 requests whose credit it has not yet returned, and must answer every request before the reset rule above lets reset end. Up to 128 requests, 32 of each stream, can be unanswered at once when credits come back ahead of the data, and no two of them carry the same tag.
+- For a request in cycle r whose credit returns in cycle r + k, the next request on that credit can be in cycle r + k + 3. The 66 credits therefore keep a request going in every cycle in which one waits while L2 returns each credit within 63 cycles of its request, which the L2 round trip of under 64 cycles gives.
 - A request whose line is covered by a store pushed in cycle p is held inside the block from cycle p + 4 until that store is acknowledged.
 
 Pass-through
@@ -341,6 +342,8 @@ Throughput
 ----------
 
 Four streams of 64-byte operands, read back to back through both ports, fill their line memories at 0.95 lines per cycle or more while the L2 round trip stays under 64 cycles and L2 returns one credit per request.
+
+Four unit-stride streams of 64-byte operands fill at one line per cycle in steady state when L2 returns every line together with its credit k cycles after the request, for every k from 1 to 63, and the core reads with advance in every cycle the two streams of which it holds the most credits, one on each port.
 
 One stream alone, read on every cycle that holds a credit, drains at 0.25 lines per cycle or more for any L2 round trip up to 63 cycles. That is its share of the four-stream rate.
 

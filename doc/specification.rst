@@ -196,7 +196,7 @@ For a head transferred in cycle t, command 8 with bit 1 is on ``cfg_`` in cycle 
 L2 requests and returns
 -----------------------
 
-Each partition sends at most one request per cycle over ``req_``, with five credits, and the arbiter returns a ``req_credit`` for every request that leaves its queue. A credit spent on a reservation in cycle c can be spent again in cycle c + 5. The request register loads at edge c + 1 and the arbiter queue at c + 2, and the head compare register at c + 3. The pop loads the L2 request register and the arbiter's credit register at edge c + 4, and the partition's input register at c + 5, from which the issuer spends the credit in the same cycle. Five credits therefore let a stream with lines to fetch be granted in every cycle, and the queue of eight entries holds all five. The arbiter picks one stream per cycle among those with an eligible queue head, in round robin, and stays with a stream for up to its weight of requests in a row. It issues whenever it holds an L2 credit, so L2 sees a request in every cycle in which one is waiting. An L2 credit spent in cycle c is back for a grant in cycle c + k + 3 when L2 returns it k cycles after the request, since the request leaves from a register and the credit enters through the input register and the arbiter's credit register. The 64 credits of L2 therefore keep one request a cycle going while k is 61 or less. The shares follow the weights while a stream's 32 slots cover its share of the round trip. A slot is held from its reservation until its operand has been read, so at long round trips a large weight is capped by the stream's slots and the other streams take the surplus.
+Each partition sends at most one request per cycle over ``req_``, with five credits, and the arbiter returns a ``req_credit`` for every request that leaves its queue. A credit spent on a reservation in cycle c can be spent again in cycle c + 5. The request register loads at edge c + 1 and the arbiter queue at c + 2, and the head compare register at c + 3. The pop loads the L2 request register and the arbiter's credit register at edge c + 4, and the partition's input register at c + 5, from which the issuer spends the credit in the same cycle. Five credits therefore let a stream with lines to fetch be granted in every cycle, and the queue of eight entries holds all five. The arbiter picks one stream per cycle among those with an eligible queue head, in round robin, and stays with a stream for up to its weight of requests in a row. It issues whenever it holds an L2 credit, so L2 sees a request in every cycle in which one is waiting. An L2 credit spent in cycle c is back for a grant in cycle c + k + 3 when L2 returns it k cycles after the request, since the request leaves from a register and the credit passes the input register of ``l2_req_credit`` and then the L2 credit count, which the grant reads. L2 grants 66 credits, one for each cycle of that loop at k = 63, so one request a cycle is kept going while the L2 round trip stays under 64 cycles. A slot is held from its reservation until its operand has been read, about k + 16 cycles, so one stream fetches at most about 31/(k + 16) lines per cycle (0.39 at k = 63). A share that the weights set above that cap is cut to it, and the other streams take the surplus.
 
 An L2 return is registered in the north bar (edge 1), where its tag is decoded into one valid bit per partition, then at the partition (edge 2), and is written into the macros at edge 3.
 
@@ -210,7 +210,7 @@ Reset
 
 ``rst_n`` is asserted asynchronously into ``se_reset_sync``, two flops with asynchronous reset. Their output drives a register in the spine, which resets the spine, and a further register that drives each partition's ``rst_n``, which the partition registers once more. ASAP7's scan flops have no asynchronous reset, so everything past the synchronizer is reset synchronously. A gated register with a reset branch has reset in its gate's enable. Other gated registers hold data that a reset valid bit qualifies.
 
-The minimum length of 80 cycles covers the 64-cycle L2 reply bound of the interface, the two synchronizer stages and the distribution stages, with margin. The input registers of ``l2_ret_valid``, ``l2_req_credit``, ``st_ack`` and ``pt_in_valid`` are held at zero in reset, so a late reply is dropped. The L2 credit count resets to ``L2_CREDITS`` = 64. The decoder raises ``dsc_ready`` only once the partitions have left reset.
+The minimum length of 80 cycles covers L2 replies up to 64 cycles after the request (interface, Reset), the two synchronizer stages and the distribution stages, with margin. The input registers of ``l2_ret_valid``, ``l2_req_credit``, ``st_ack`` and ``pt_in_valid`` are held at zero in reset, so a late reply is dropped. The L2 credit count resets to ``L2_CREDITS`` = 66. The decoder raises ``dsc_ready`` only once the partitions have left reset.
 
 FIFO depth
 ----------
