@@ -13,7 +13,7 @@ module capuchin_se_tb;
   localparam int     RESET_CYCLES  = 80;
   localparam int     READY_DELAY   = 5;    // rst_n rise to the cycle in which dsc_ready rises
   localparam int     MAX_CREDITS   = 9;
-  localparam int     L2_CREDITS    = 64;
+  localparam int     L2_CREDITS    = 66;
   localparam int     STORE_QUEUE   = 16;
   localparam int     ERROR_DELAY   = 12;
   localparam int     DRAIN_MAX     = 16;   // old requests that may follow an abort or revoke
@@ -460,6 +460,7 @@ module capuchin_se_tb;
     int           tag_busy[int];
     int           calendar[longint];
     longint       credit_due[$];
+    longint       credit_request[$];      // request cycle of each credit due
     int           l2_low = 8;
     int           l2_high = 40;
     int           credit_low = 1;
@@ -472,6 +473,9 @@ module capuchin_se_tb;
     longint       fill_from = NEVER;
     longint       fill_to = NEVER;
     longint       fill_returns = 0;
+    longint       fill_gap = NEVER;       // first cycle of the window without a return
+    int           exact_trip = 0;         // round trip that every return of the window must have
+    int           trip_faults = 0;
     bit           request_logging = 0;
     int           request_log[$];
     longint       request_cycles[$];
@@ -1509,10 +1513,12 @@ module capuchin_se_tb;
       else
         tag_busy[tag] = 1;
       credit_due.push_back(cycle + rng.range(credit_low, credit_high));
+      credit_request.push_back(cycle);
     endtask
 
     task drive_l2(int ph);
-      l2_request q;
+      l2_request q = null;
+      longint credit_trip = -1;
       int id;
       bit noise = garbage && ph != PHASE_RUN;
       l2_ret_valid = 0;
@@ -1539,11 +1545,20 @@ module capuchin_se_tb;
       l2_req_credit = 0;
       if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle) begin
         void'(credit_due.pop_front());
+        credit_trip = cycle - credit_request.pop_front();
         l2_req_credit = 1;
         if (ph == PHASE_RUN)
           dut_credits++;
       end else if (noise)
         l2_req_credit = rng.chance(30);
+
+      if (cycle >= fill_from && cycle < fill_to) begin
+        if (q == null && fill_gap == NEVER)
+          fill_gap = cycle;
+        if (exact_trip > 0 && (q != null || l2_req_credit) &&
+            (q == null || cycle - q.issue != exact_trip || credit_trip != exact_trip))
+          trip_faults++;
+      end
     endtask
 
     // FILL BUS
@@ -3519,7 +3534,7 @@ module capuchin_se_tb;
         traffic(area + 64'h2_0000 * (k + 1));
         tick(150);
         if (dut_credits != 0)
-          fail($sformatf("block stopped with %0d of its 64 L2 credits unspent", dut_credits));
+          fail($sformatf("block stopped with %0d of its %0d L2 credits unspent", dut_credits, L2_CREDITS));
         credit_hold = 0;
         tick(150 + 37 * k);
         // Error status and a head without its tail must not outlive the reset.
@@ -3550,8 +3565,71 @@ module capuchin_se_tb;
       tick(30);
     endtask
 
-    // Store queue full, L2 credits withheld, one line wanted by two streams, and
-    // the arbiter's weights.
+    // Four unit-stride streams of 64-byte operands from a reset, with L2
+    // returning every line and its credit k cycles after the request, and
+    // the core reading the two streams with the most credits in every cycle.
+    // The case passes only if each of the 6,000 cycles that follow the first
+    // 1,500 after the streams open has a return (6,000 returns, as the model
+    // gives at most one a cycle), and every return and credit in that window
+    // comes exactly k cycles after its request.
+    task credit_loop_test(int k, longint base);
+      longint settle = 1500;
+      longint window = 6000;
+      longint consumed = 0;
+      real rate;
+      l2_low = k;
+      l2_high = k;
+      credit_low = k;
+      credit_high = k;
+      reset_block(RESET_CYCLES, 1, 0);
+      wait_ready();
+
+      read_most_credits = 1;
+      all_auto(1);
+      for (int t = 0; t < 4; t++)
+        open_load(load_desc(t, base + 64'h10_0000 * t, 6, 0, 64, 8192));
+
+      // Measuring window
+      fill_returns = 0;
+      fill_gap = NEVER;
+      trip_faults = 0;
+      exact_trip = k;
+      fill_from = cycle + settle;
+      fill_to = fill_from + window;
+      wait_cycle(fill_from);
+      for (int t = 0; t < 4; t++)
+        consumed -= cur[t].cons;
+      wait_cycle(fill_to);
+      for (int t = 0; t < 4; t++)
+        consumed += cur[t].cons;
+      exact_trip = 0;
+
+      rate = real'(fill_returns) / real'(window);
+      $display("FIGURE fill_rate_k%0d %0.3f", k, rate);
+      note($sformatf("round trip %0d: %0d returns in the %0d cycles from cycle %0d, %0d operands read", k, fill_returns,
+                     window, fill_from, consumed));
+      if (fill_returns != window)
+        fail($sformatf("round trip %0d: L2 returned %0d lines in %0d cycles, expected one in every cycle, none in cycle %0d",
+                       k, fill_returns, window, fill_gap));
+      if (trip_faults != 0)
+        fail($sformatf("round trip %0d: %0d cycles of the window had a return or credit without its pair %0d cycles after the request",
+                       k, trip_faults, k));
+
+      for (int t = 0; t < 4; t++)
+        send(close_packet(t, 0));
+      wait_sender();
+      tick(20);
+      all_auto(0);
+      read_most_credits = 0;
+      wait_l2_idle();
+      l2_low = 8;
+      l2_high = 40;
+      credit_low = 1;
+      credit_high = 3;
+    endtask
+
+    // Full rate at the longest L2 round trips, store queue full, L2 credits
+    // withheld, one line wanted by two streams, and the arbiter's weights.
     task test_stall();
       longint v = 64'h0600_0000;
       longint limit;
@@ -3562,6 +3640,10 @@ module capuchin_se_tb;
       lsu_high = 10;
       pt_percent = 50;
       start();
+
+      // Full rate at the longest round trips
+      credit_loop_test(62, v + 64'h80_0000);
+      credit_loop_test(63, v + 64'hC0_0000);
 
       ack_hold = 1;
       open_store(load_desc(0, v + 64 * 100, 3, 0, 64, 40));
@@ -3921,7 +4003,7 @@ module capuchin_se_tb;
         "held":       watchdog = 16000;
         "descriptor": watchdog = 24000;
         "reset":      watchdog = 16000;
-        "stall":      watchdog = 16000;
+        "stall":      watchdog = 30000;
         "latency":    watchdog = 10000;
         "random":     watchdog = 16000;
         "pipeline":   watchdog = 4000;
