@@ -22,7 +22,9 @@ module se_arbiter #(
     output reg  [SLOT_BITS+1:0] l2_req_tag
 );
 
-    localparam [6:0] L2_CREDITS = 7'd64;
+    // A credit can be spent again three cycles after L2 returns it, so the
+    // grant covers a 63-cycle round trip plus those three cycles.
+    localparam [6:0] L2_CREDITS = 7'd66;
 
     // QUEUES
     wire [111:0] head_line;               // stream s at bits 28s + 27 to 28s
