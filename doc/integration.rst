@@ -3,7 +3,7 @@ Capuchin-SE integration notes
 
 Capuchin-SE is delivered to the SoC as one hard block, ``capuchin_se``, placed between L2 and its DSP core. L2 and the incoming fill bus meet it on the north edge. The core, the load-store unit and the outgoing fill bus meet it on the south edge. Inside, four hardened partitions ``se_channel`` sit around a spine of top-level logic, and the SoC sees none of that structure. The ports and their behaviour are specified in the interface document, and the rules below are the ones that the SoC, L2 and the load-store unit must keep.
 
-Every figure names the run that gave it. The current layout is that of runs ``part-credits`` and ``top-credits`` (runs record "Credit loops"), built by ``make finish-se_channel`` and ``make signoff`` in one clone. Sign-off gives SIGNOFF PASS at both levels, and the project's own checks pass at both levels, the IR drop across the levels (``make ir-levels``) included. Where a figure is older, the section names its run.
+Every figure names the run that gave it. The current layout is that of runs ``part-credits`` and ``top-grant`` (runs records "Credit loops" and "L2 credit grant"). The partition was built by ``make finish-se_channel`` and ``make signoff`` in one clone, and ``make signoff`` in a copy of that clone's build rebuilt the top and judged both levels again (``part-grant`` is that judgment of the ``part-credits`` layout). Sign-off gives SIGNOFF PASS at both levels, and the project's own checks pass at both levels, the IR drop across the levels (``make ir-levels``) included. Where a figure is older, the section names its run.
 
 Outline and pins
 ----------------
@@ -62,7 +62,7 @@ Clock
 
 Port timing is counted from the mean clock arrival at the top's own registers, which hold every functional port. This mean is the block's insertion delay as the SoC sees it. The SoC's tree must clock the registers on the other side of every port at the same time, so it must reach ``clk`` early by that insertion delay at every corner. A difference between the two arrivals comes straight out of the port budgets below.
 
-The figures in this section are from ``make clock-check`` on both levels read flat in run ``top-credits``.
+The figures in this section are from ``make clock-check`` on both levels read flat in run ``top-grant``.
 
 .. list-table::
    :header-rows: 1
@@ -72,27 +72,27 @@ The figures in this section are from ``make clock-check`` on both levels read fl
      - TT
      - FF
    * - mean arrival at the top's 6,891 register clock pins (ps), the reference for port timing
-     - 625.9
-     - 461.6
-     - 365.2
+     - 619.2
+     - 459.3
+     - 364.8
    * - spread of the top's registers (ps)
-     - 602.5 to 650.0
-     - 448.2 to 480.4
-     - 353.5 to 379.9
+     - 600.9 to 642.2
+     - 444.9 to 475.5
+     - 347.1 to 378.9
    * - spread of the partitions' registers (ps)
-     - 606.0 to 655.4
-     - 452.6 to 494.1
-     - 361.6 to 400.0
+     - 596.1 to 648.1
+     - 447.3 to 489.8
+     - 359.0 to 397.2
    * - slew at the ``clk`` pin (ps)
      - 23.5
-     - 15.5
+     - 15.6
      - 11.7
    * - register pairs across the partition ports over 30 ps, of 7,664
-     - 0 (worst 23.3)
-     - 0 (worst 21.7)
-     - 0 (worst 26.3)
+     - 0 (worst 16.0)
+     - 0 (worst 15.5)
+     - 0 (worst 22.8)
 
-The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in run ``top-credits`` (24.1 ps at SS, 18.8 ps at TT, 14.7 ps at FF).
+The SoC sees the port registers' spread around the mean as skew at the ports. Sign-off allows 5% of the period (58.8 ps), and its clock check passes in run ``top-grant`` (22.9 ps at SS, 16.2 ps at TT, 16.1 ps at FF).
 
 The SDC models the driver of ``clk`` as a ``BUFx2``. The pin drives one BUFx24 beside it, the root of the top's trunk, so its slew stays under 25 ps at SS. The SoC's clock driver must give 60 ps or less at ``clk``, into 2.40 fF at SS, the pin capacitance of the top's timing view (run ``top-branch``).
 
@@ -148,7 +148,7 @@ Every functional port is registered in the spine or in one of the bars, with at 
 
 Every input is driven by a ``BUFx2`` and every output carries 5 fF in the analysis. A weaker driver or a heavier load in the SoC takes slack away.
 
-The worst slack of each interface in run ``top-credits`` is below, from sign-off's slack for each endpoint (``make port-timing``, which prints this table). An input counts the endpoints whose worst path starts at one of its ports, and an output the ports themselves. Hold is the worse of SS and FF. These figures depend on the top's clock tree and will change with it.
+The worst slack of each interface in run ``top-grant`` is below, from sign-off's slack for each endpoint (``make port-timing``, which prints this table). An input counts the endpoints whose worst path starts at one of its ports, and an output the ports themselves. Hold is the worse of SS and FF. These figures depend on the top's clock tree and will change with it.
 
 .. list-table::
    :header-rows: 1
@@ -159,41 +159,41 @@ The worst slack of each interface in run ``top-credits`` is below, from sign-off
      - Hold in (ps)
      - Hold out (ps)
    * - L2
-     - 57.0
-     - 27.0
-     - 20.5
-     - 131.7
+     - 32.3
+     - 135.5
+     - 33.9
+     - 109.0
    * - fill bus
-     - 46.8
-     - 101.0
-     - 29.3
-     - 89.4
+     - 28.3
+     - 108.6
+     - 32.2
+     - 88.8
    * - descriptors
-     - 193.0
-     - 467.5
-     - 23.1
-     - 64.2
+     - 239.3
+     - 480.4
+     - 20.6
+     - 61.7
    * - operands
-     - 139.1
-     - 297.1
-     - 14.9
-     - 50.3
+     - 62.4
+     - 320.2
+     - 16.3
+     - 55.8
    * - stores
-     - 77.2
-     - 372.9
-     - 17.3
-     - 59.5
+     - 51.2
+     - 338.7
+     - 13.4
+     - 57.9
    * - scan, in ``func``
-     - 199.8
-     - 93.5
-     - 13.7
-     - 154.1
+     - 197.0
+     - 72.9
+     - 11.1
+     - 165.5
 
-Inputs that start no endpoint's worst path, whose own slack is therefore not in the table: setup at SS ``l2_ret_tag[5]``, ``op0_req_advance``, ``op1_req_advance``; hold at SS ``l2_ret_tag[6]``, ``op0_req_advance``; hold at FF ``l2_ret_tag[6]``, ``op0_req_advance``.
+Inputs that start no endpoint's worst path, whose own slack is therefore not in the table: setup at SS ``l2_ret_tag[6]``, ``op0_req_advance``, ``op1_req_advance``; hold at SS ``l2_ret_tag[5]``, ``op1_req_advance``; hold at FF ``l2_ret_tag[5]``, ``op1_req_advance``.
 
-In ``shift`` the worst setup slack at the ports is 6.37 ns (``st_push``) and the worst hold slack is 29.4 ps (``pt_in_data[272]``), both at SS.
+In ``shift`` the worst setup slack at the ports is 6.35 ns (``st_ack``) and the worst hold slack is 47.3 ps (``pt_in_data[277]``), both at SS.
 
-``rst_n`` meets its recovery check with 691.0 ps to spare at SS (2 endpoints, worst ``u_reset_sync.u_second/SETN``). No removal or hold check starts at ``rst_n``.
+``rst_n`` meets its recovery check with 688.6 ps to spare at SS (2 endpoints, worst ``u_reset_sync.u_second/SETN``). No removal or hold check starts at ``rst_n``.
 
 Reset
 -----
@@ -234,7 +234,7 @@ Pass-through
 
 The fill bus from L2 to L1D passes through the block on two registers, one in the north bar and one in the south bar. A beat on ``pt_in`` in cycle t appears on ``pt_out`` in cycle t + 2 and is captured downstream at edge t + 3, so the bus takes 3 cycles against the load-store team's limit of 4. Beats keep their order and one can be taken on every cycle. ``pt_out_data`` is defined only while ``pt_out_valid`` is high. Both registers are clock-gated by the valid bit, the north one in groups of 64 bits.
 
-The testbench measured a latency of exactly 3 cycles on every beat, on the RTL (``FIGURE pass_latency`` in the release run) and on the routed netlists of both levels (``make gate-latency`` in run ``top-credits``). Each side of the bus has an outside delay of 530 ps, and the worst slacks at its ports are in the port timing table. The route from the north bar to the south bar is inside the top's figures and is not reported on its own.
+The testbench measured a latency of exactly 3 cycles on every beat, on the RTL (``FIGURE pass_latency`` in the release run) and on the routed netlists of both levels (``make gate-latency`` in run ``top-grant``). Each side of the bus has an outside delay of 530 ps, and the worst slacks at its ports are in the port timing table. The route from the north bar to the south bar is inside the top's figures and is not reported on its own.
 
 Scan
 ----
@@ -242,8 +242,8 @@ Scan
 The block has 32 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through spine segment k and then through chain k mod 8 of partition k / 8. Every flop but the first stage of the reset synchronizer is a scan flop, and every clock gate takes ``scan_en`` as its test enable. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` high. Capture runs at the functional clock and is timed as ``func``.
 
 - The chains hold 1,375 to 1,377 flops at the top and 1,160 to 1,161 in each partition, against a limit of 1,600.
-- The scan shift simulation passes on all 32 chains of the top's routed netlist with the partitions' routed netlist inside, and on the 8 chains of the partition (``make scan-sim`` in runs ``top-credits`` and ``part-credits``).
-- In ``shift`` at the ports, setup has 6.37 ns of slack at SS and hold 29.4 ps (``pt_in_data[272]``), and inside the block sign-off's hold meets in ``shift`` at every corner (+5.0 ps at FF), all in run ``top-credits``.
+- The scan shift simulation passes on all 32 chains of the top's routed netlist with the partitions' routed netlist inside, and on the 8 chains of the partition (``make scan-sim`` in runs ``top-grant`` and ``part-grant``).
+- In ``shift`` at the ports, setup has 6.35 ns of slack at SS and hold 47.3 ps (``pt_in_data[277]``), and inside the block sign-off's hold meets in ``shift`` at every corner (+10.1 ps at FF), all in run ``top-grant``.
 
 ``scan_en`` is held constant by case analysis in each mode (0 in ``func``, 1 in ``shift``), so sign-off times no change of ``scan_en``. The top fans it out through a buffer tree to the spine and the four partitions. ``make scan-enable-timing`` lifts the case and times the tree flat with both levels' parasitics at SS (run ``top-branch``). ``scan_en`` must change at least 2.64 ns before a ``clk`` edge at the pin and no sooner than 0.61 ns after one, over 45,038 scan-enable pins. A change of ``scan_en`` therefore needs at least 3.25 ns between the ``clk`` edges around it, which shift at 100 MHz gives. At 850 MHz that is more than two periods, so the switch between shift and capture needs a gap in the clock.
 
@@ -270,22 +270,22 @@ The 3% static IR drop of each rail is shared as 2.5% for the top and 0.5% for th
      - Value
      - Run
    * - Block power at TT, partitions included
-     - 383.6 mW
-     - ``top-credits``
+     - 383.8 mW
+     - ``top-grant``
    * - Partition power at TT, register files included
      - 88.7 mW
      - ``part-credits``
    * - Top's static IR drop in sign-off, limit 2.5%
-     - VDD 0.85%, VSS 0.77%
-     - ``top-credits``
+     - VDD 0.88%, VSS 0.75%
+     - ``top-grant``
    * - Partition's static IR drop in sign-off, limit 0.5%
      - VDD 0.26%, VSS 0.27%
      - ``part-credits``
    * - Static IR drop across the levels (``make ir-levels``), limit 3%
      - VDD 2.75% (``u_ch1``), VSS 2.87% (``u_ch0``)
-     - ``top-credits``
+     - ``top-grant``
 
-The power comes from the activity of the testbench's workload run (seed 1, 4,347 cycles at 1.176 ns, with the four streams filling at 1.0 line per cycle and 1,305 stores). Sign-off's analysis of the top ties all supply pin shapes of a partition together, as if the partition's grid had no resistance, and the partition's own analysis holds each whole pin at the supply. ``make ir-levels`` feeds each partition only where the top's M5-to-M8 stacks land and adds the two levels' drops. The top drops 12 to 18 mV at the stacks over the partitions and the partition 2.6 mV (``top-credits``), so VSS has 0.9 mV of margin at ``u_ch0``. The figure holds only for the bump plan above.
+The power comes from the activity of the testbench's workload run (seed 1, 4,344 cycles at 1.176 ns, with the four streams filling at 0.999 lines per cycle and 1,254 stores, run ``top-grant``). Sign-off's analysis of the top ties all supply pin shapes of a partition together, as if the partition's grid had no resistance, and the partition's own analysis holds each whole pin at the supply. ``make ir-levels`` feeds each partition only where the top's M5-to-M8 stacks land and adds the two levels' drops. The top drops 12 to 18 mV at the stacks over the partitions and the partition 2.6 mV (``top-grant``), so VSS has 0.9 mV of margin at ``u_ch0``. The figure holds only for the bump plan above.
 
 Estimates
 ---------
@@ -305,4 +305,4 @@ Views
 Open items
 ----------
 
-None of the targets is missed in runs ``part-credits`` and ``top-credits``. The L2 credit loop keeps one request a cycle going only while L2 returns each credit within 61 cycles of its request (Credits above). The drop across the levels has 0.9 mV of margin on VSS, so it rests on the bump plan that the Power section gives.
+None of the targets is missed in runs ``part-grant`` and ``top-grant``. The drop across the levels has 0.9 mV of margin on VSS, so it rests on the bump plan that the Power section gives.

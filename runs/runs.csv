@@ -46,3 +46,5 @@ top-mesh,8bf3a33,capuchin_se,finish,14.9,0.0,8.0,0,0,6282,42240,same clean run (
 top-trim,e632c94,capuchin_se,finish,27.6,0.0,8.4,0,0,6282,42240,vt stage of top-mesh again with partial clock trims (same clone; 10 threads; every other stage unchanged): 725 leaves trimmed (78 in part) and 1981 clock swaps; latest leaf 12.6 ps late at SS; slew 0 pins over (worst 304.3 ps); IR 0.90% VDD and 0.72% VSS; ir-levels 2.75% VDD and 2.87% VSS; SLVT 3.6%; flat +11.2 ps setup and +20.3/+4.5 ps hold; clock check 0/0/0 pairs over 30 ps at SS/TT/FF (worst 25.5/14.8/18.7 ps); scan 32/32; gate latency 7/3; sign-off SIGNOFF PASS
 part-credits,760c86a to 404f87f,se_channel,finish,10.6,0.0,3.1,0,0,6583,38621,make finish-se_channel from a clean clone of 760c86a; then make -j4 signoff at 404f87f in the same clone; which redid the partition from its tree stage (8 threads): five link credits and the nine-entry operand queue in the outline of the freeze; first pass at 760c86a passed sign-off (setup +12.9 ps; hold +13.2/+6.2 ps) but the clock check read 78.8 ps at SS behind a BUFx12 split of the root net and 61.9 ps at operand-queue registers; with BUFx24 splits and the vt stage's clock slew swap (34 leaf gates to LVT): worst clock slew 54.9 ps at SS; insertion 270 to 318 ps at SS (mean 294; skew 48.2 ps); slew 0 pins over (worst 316.7 ps); IR 0.26% VDD and 0.27% VSS; SLVT 3.3%; hold buffers 2871 in the netlist; scan 8/8; sign-off SIGNOFF PASS
 top-credits,404f87f,capuchin_se,finish,12.7,0.0,5.0,0,0,6510,42597,make -j4 signoff in the clone of part-credits at 404f87f (10 threads) against part-credits views: vt 2 clock slew swaps and 354 leaves trimmed; slew 0 pins over (worst 318.7 ps); IR 0.85% VDD and 0.77% VSS; ir-levels 2.75% VDD and 2.87% VSS; SLVT 2.9%; hold buffers 2897 in the netlist; flat +10.6 ps setup and +23.5/+3.1 ps hold; clock check 0/0/0 pairs over 30 ps at SS/TT/FF (worst 23.3/21.7/26.3 ps); scan 32/32; gate latency 7/3; sign-off SIGNOFF PASS
+part-grant,f2c274a,se_channel,finish,10.6,0.0,3.1,0,0,6583,38621,layout of part-credits judged again by make -j4 signoff at f2c274a (partition netlist unchanged; no stage redone) with the bench's L2 grant of 66 and the stall run's round trips of 62 and 63 cycles (1.000 and 1.000); scan 8/8; clock check and cell mix as part-credits; sign-off SIGNOFF PASS
+top-grant,f2c274a,capuchin_se,finish,12.4,0.0,10.1,0,0,6517,42635,make all in a clone of cc2a118 with the L2_CREDITS change on a copy of the part-credits build (top rebuilt from synthesis; 10 threads); then make -j4 signoff at f2c274a; vt 722 leaves trimmed with 1711 swaps and 0 clock slew swaps; slew 0 pins over (worst 304.9 ps); IR 0.88% VDD and 0.75% VSS; ir-levels 2.75% VDD and 2.87% VSS; SLVT 3.2%; hold buffers 2806 in the netlist; flat +10.6 ps setup and +18.5/+3.1 ps hold; clock check 0/0/0 pairs over 30 ps at SS/TT/FF (worst 16.0/15.5/22.8 ps); scan 32/32; gate latency 7/3; sign-off SIGNOFF PASS

@@ -8,21 +8,23 @@ capuchin_se,bench_drain_rate_slow1,0.405
 capuchin_se,bench_drain_rate_slow2,0.402
 capuchin_se,bench_drain_rate_slow3,0.404
 capuchin_se,bench_fill_rate,0.999
+capuchin_se,bench_fill_rate_k62,1
+capuchin_se,bench_fill_rate_k63,1
 capuchin_se,bench_pass_latency,3
 capuchin_se,bench_read_latency,7
-capuchin_se,cell_area_um2,6509.91
+capuchin_se,cell_area_um2,6517.07
 capuchin_se,core_area_um2,94403.8
 capuchin_se,die_area_um2,97081.8
 capuchin_se,excepted_endpoints,8
 capuchin_se,exceptions,6
-capuchin_se,hold_slack_ns,0.005043
+capuchin_se,hold_slack_ns,0.010095
 capuchin_se,max_delays_ns,11.176
 capuchin_se,period_ns,1.176
-capuchin_se,power_mw,383.583
-capuchin_se,setup_slack_ns,0.012717
-capuchin_se,synth_cells,25941
-capuchin_se,timed_endpoints,37374
-capuchin_se,wire_length_um,1.09668e+06
+capuchin_se,power_mw,383.827
+capuchin_se,setup_slack_ns,0.012435
+capuchin_se,synth_cells,25883
+capuchin_se,timed_endpoints,37440
+capuchin_se,wire_length_um,1.09763e+06
 se_channel,bench_alias_fill_rate,1
 se_channel,bench_alias_load_rate,0.5
 se_channel,bench_cycles,4344
@@ -32,6 +34,8 @@ se_channel,bench_drain_rate_slow1,0.405
 se_channel,bench_drain_rate_slow2,0.402
 se_channel,bench_drain_rate_slow3,0.404
 se_channel,bench_fill_rate,0.999
+se_channel,bench_fill_rate_k62,1
+se_channel,bench_fill_rate_k63,1
 se_channel,bench_pass_latency,3
 se_channel,bench_read_latency,7
 se_channel,cell_area_um2,6583.28

@@ -4,32 +4,33 @@ Capuchin-SE is the stream buffer beside one VLIW DSP core of a 5G baseband SoC. 
 
 ![Placed top level (left) and partition (right)](doc/images/layout.png)
 
-The picture shows the routed top level (left), with the four partitions as blocks around the spine, and the routed partition (right) with its twelve register files along the north and south edges, from runs `top-credits` and `part-credits`. Green is cell density, fill left out.
+The picture shows the routed top level (left), with the four partitions as blocks around the spine, and the routed partition (right) with its twelve register files along the north and south edges, from runs `top-grant` and `part-credits`. Green is cell density, fill left out.
 
-On the current layout (runs `part-credits` and `top-credits`, runs record "Credit loops") `signoff` gives SIGNOFF PASS at both levels, and every check of the project's own passes: clock check, flat timing, scan shift, IR drop across the levels, floorplan and scan rules, cell mix, gate-level latency, the four-state reset and the mutant proofs. The partition was built to GDS by `make finish-se_channel` from a clean clone of commit 760c86a. `make -j4 signoff` then ran in the same clone at commit 404f87f: it redid the partition from its tree stage, whose script had changed, built the top and judged both levels. The commits in between change only the testbench, the documents, the partition's tree script and the vt stage. No clean clone of the final commit was built. `signoff/pending` is empty. Figures that rest on the register files' typical-only model are estimates.
+On the current layout (runs `part-grant` and `top-grant`, runs records "Credit loops" and "L2 credit grant") `signoff` gives SIGNOFF PASS at both levels, and every check of the project's own passes: clock check, flat timing, scan shift, IR drop across the levels, floorplan and scan rules, cell mix, gate-level latency, the four-state reset and the mutant proofs. The partition's layout is that of run `part-credits`: it was built to GDS by `make finish-se_channel` from a clean clone of commit 760c86a, and `make -j4 signoff` in the same clone at commit 404f87f redid it from its tree stage. For the L2 credit grant, a clone of cc2a118 with the RTL change of f2c274a took a copy of that build. `make all` redid the synthesis of both levels, found the partition's netlist unchanged and kept its layout, and rebuilt the top. `make -j4 signoff` then judged both levels in the same clone at f2c274a (`part-grant` is the new judgment of the `part-credits` layout). `signoff/pending` is empty. Figures that rest on the register files' typical-only model are estimates.
 
 ## Targets and results
 
-Every figure below is from runs `part-credits` (partition) and `top-credits` (top), with the sign-off reports and own checks of the run described above.
+Every figure below is from runs `part-grant` (partition) and `top-grant` (top), with the sign-off reports and own checks of the run described above.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Clock, setup at SS | 1.176 ns, 35 ps uncertainty, 5% OCV | partition +10.6 ps; top +12.7 ps; flat +10.6 ps, every boundary bus met (worst boundary path +113.6 ps, to `scan_out[6]`) | signoff slack, make flat-timing |
-| Hold at SS and FF | 8 ps uncertainty | partition +24.8 ps at SS, +3.1 ps at FF; top +23.5 ps at SS, +5.0 ps at FF; flat +23.5 ps at SS, +3.1 ps at FF | signoff slack, make flat-timing |
-| Hold buffers | | partition 2,871 and top 2,897 in the routed netlists | netlist, flow logs |
-| Clock tree | 60 ps clock-path slew at SS, 30 ps across partition ports | slew met at every clock pin of both levels (partition worst 54.9 ps at SS); partition insertion 270 to 318 ps at SS (mean 294 ps, skew 48 ps); top registers 603 to 650 ps flat at SS (mean 626 ps); register pairs across the partition ports over 30 ps: none of 7,664 at SS, TT or FF (worst 23.3, 21.7 and 26.3 ps) | make clock-check |
+| Clock, setup at SS | 1.176 ns, 35 ps uncertainty, 5% OCV | partition +10.6 ps; top +12.4 ps; flat +10.6 ps, every boundary bus met (worst boundary path +92.0 ps, to `scan_out[5]`) | signoff slack, make flat-timing |
+| Hold at SS and FF | 8 ps uncertainty | partition +24.8 ps at SS, +3.1 ps at FF; top +18.5 ps at SS, +10.1 ps at FF; flat +18.5 ps at SS, +3.1 ps at FF | signoff slack, make flat-timing |
+| Hold buffers | | partition 2,871 and top 2,806 in the routed netlists | netlist, flow logs |
+| Clock tree | 60 ps clock-path slew at SS, 30 ps across partition ports | slew met at every clock pin of both levels (partition worst 54.9 ps at SS); partition insertion 270 to 318 ps at SS (mean 294 ps, skew 48 ps); top registers 601 to 642 ps flat at SS (mean 619 ps); register pairs across the partition ports over 30 ps: none of 7,664 at SS, TT or FF (worst 16.0, 15.5 and 22.8 ps) | make clock-check |
 | Modes | `func`, `shift` at 100 MHz | both SDCs pass sign-off's `sdc`, `constrained` and `exceptions` at both levels | signoff |
 | Port budgets | L2 590 ps, pass-through 530 ps, core side 470 ps | in the SDC, counted from the mean clock arrival; worst port slack per interface in the integration notes | make port-timing |
 | Partition utilization and shape | 52%, 1.5:1, long edge on the spine | 52.6% at floorplan in the outline of the freeze (52.0% before the nine-entry operand queue), 60.2% routed, 94.6 x 142.6 um | make cell-mix |
 | Plain channels | at most 12 um | 8.01 um between the facing pin edges of every register-file pair, in both rows (read from the placed macros of `part-credits`) | make check-floorplan holds each at most 12 um |
 | Layers | partition M1 to M5, top to M7, M8 and M9 power | sign-off's routing check passes at both levels | signoff routing |
-| SLVT share | at most 32% per level | 3.3% partition, 2.9% top | make cell-mix |
-| Static IR drop | 3% per rail, shared as 2.5% top and 0.5% partition | sign-off: partition 0.26% VDD, 0.27% VSS; top 0.85% VDD, 0.77% VSS with the partitions at 88.7 mW each. Across the levels, each partition fed only at the top's stacks: 2.75% VDD, 2.87% VSS | signoff ir, make ir-levels |
-| Slew, capacitance, fanout | Liberty's limits | met at both levels (worst slew 318.7 ps at the top against 320 ps) | signoff electrical |
+| SLVT share | at most 32% per level | 3.3% partition, 3.2% top | make cell-mix |
+| Static IR drop | 3% per rail, shared as 2.5% top and 0.5% partition | sign-off: partition 0.26% VDD, 0.27% VSS; top 0.88% VDD, 0.75% VSS with the partitions at 88.7 mW each. Across the levels, each partition fed only at the top's stacks: 2.75% VDD, 2.87% VSS | signoff ir, make ir-levels |
+| Slew, capacitance, fanout | Liberty's limits | met at both levels (worst slew 304.9 ps at the top against 320 ps) | signoff electrical |
 | DRC and LVS | no class of error beyond a stock block's | both pass at both levels (sign-off's deck on sampled windows) | signoff drc, lvs |
-| Cells and area | about 112,000 placed cells | 38,621 a partition and 42,597 at the top (148,245 over all levels); dies 13,487 and 97,082 um2 | signoff |
-| Power | | 383.6 mW at TT on the workload run, 88.7 mW of it in each partition | signoff power |
+| Cells and area | about 112,000 placed cells | 38,621 a partition and 42,635 at the top (148,211 over all levels); dies 13,487 and 97,082 um2 | signoff |
+| Power | | 383.8 mW at TT on the workload run, 88.7 mW of it in each partition | signoff power |
 | Sustained fill | at least 0.95 lines per cycle | 0.999 (`FIGURE fill_rate`, workload run) | signoff bench |
+| Four unit-stride streams | one line per cycle while the L2 round trip stays under 64 cycles | 1.000 with data and credit 62 and 63 cycles after each request (`FIGURE fill_rate_k62`, `fill_rate_k63`, stall run) | signoff bench |
 | Single-stream drain | at least 0.25 lines per cycle (interface, Throughput) | 0.603, and 0.402 to 0.405 with L2 answering in 56 to 63 cycles | signoff bench |
 | Stream read latency | at most 7 cycles | 7 on the RTL bench and on the routed netlists of both levels (391 reads) | signoff bench, make gate-latency |
 | Pass-through latency | at most 4 cycles | 3 on the RTL bench and on the routed netlists (245 beats) | signoff bench, make gate-latency |
@@ -40,7 +41,7 @@ Every figure below is from runs `part-credits` (partition) and `top-credits` (to
 
 The clock trees of both levels are built by our scripts (specification, Clocking): gate clones as leaves, halving trees, a trunk up the top's spine with a branch that feeds the four partition pins and the spine's trees alike, and spine leaves split and padded towards the partition registers they meet, at the tree and again after routing at SS and FF (runs records "Vt swap and edge strips" and "Spine trees on the branch and clock trim"). The ECO stage repairs each routed database on extracted parasitics, makes one more round on global routes and routes every wire again (runs record "ECO stage on the routed databases"). The vt stage then takes cells on paths short of setup, drivers of nets over the slew limit, clock drivers over 55 ps at SS and, at the top, the clock cells that even out the partition pins and bring late spine leaves in, one Vt flavour faster on the routed database, where hold keeps its margin, with no new wire. The top closes the strips between the die edge and the partitions to M2 to M5, so that no long net runs there without a repeater site. The partition's grid puts a strap pair over every register-file column and cuts its supply pins into 5.4 um pieces under the top's M8, and the top's mesh carries M8 straps of 1.7 um every 5.4 um and M9 straps of 2.0 um every 6.0 um for each net under a bump array centred on the die (runs records "IR drop at both levels" and "Mesh for the drop across the levels").
 
-The RTL is frozen (specification, RTL freeze): from here an RTL change needs a reason from a report, a review or a failing test, named in its commit. The request link's five credits and eight-entry arbiter queues (fa0ea0d) and the nine-entry operand queue (6c30b87) came in so, for the testbench's weights case and queue pace check. The partition's core size is fixed to the outline of the freeze, since the derived size grew with the queue. The outline at freeze is 293.76 x 330.48 um for the top and 94.608 x 142.56 um for the partition.
+The RTL is frozen (specification, RTL freeze): from here an RTL change needs a reason from a report, a review or a failing test, named in its commit. The request link's five credits and eight-entry arbiter queues (fa0ea0d) and the nine-entry operand queue (6c30b87) came in so, for the testbench's weights case and queue pace check, and the L2 port's grant of 66 credits (f2c274a) for the stall run's round trips of 62 and 63 cycles. The partition's core size is fixed to the outline of the freeze, since the derived size grew with the queue. The outline at freeze is 293.76 x 330.48 um for the top and 94.608 x 142.56 um for the partition.
 
 The FIFO holds 32 lines per stream on twelve `fakeregfile_32x46` macros, chosen by the sizing rule of the specification (runs record "First synthesis and the FIFO depth"), with 2 mW for each in the locked limits.
 
