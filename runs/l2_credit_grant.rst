@@ -70,3 +70,52 @@ The partition's RTL is unchanged, so its layout is that of ``part-credits``. In 
 The worst setup path is still the arbiter's head select, ``u_arbiter.g_stream[1].read_pointer[0]_reg`` to ``ok_reg``. The partition's figures are those of ``part-credits``, and flat timing still finds its worst hold inside the partition at FF (+3.1 ps).
 
 In the same session the mutant proofs of a second, clean clone ran beside those of this run. Their two reset-return controls took 15.8 GB each on Yices, with 1 GB of memory left, so the clean clone's proofs were stopped. The proofs of this run passed.
+
+Clean clone
+-----------
+
+A clean clone of ``f2c274a``, with an empty build folder, then ran ``make -j4 signoff SIGNOFF_JOBS=6 CHECK_THREADS=2 SIGNOFF_FLAGS=--record`` (runs ``part-clean`` and ``top-clean``). Every level was built from synthesis and judged. Sign-off gave SIGNOFF PASS at both levels (27 and 28 checks), and every own check passed. The mutant proofs are the one exception to a single make. They were the ones stopped for memory (above), and ``make -k xreset mutant-proofs`` ran them again alone in the same clone, where they passed.
+
+The partition's synthesis and floorplan came out byte for byte as in ``part-credits``, but its placement did not. Detailed placement ended at an HPWL of 274,178.8 um against 274,178.7 um, from the same inputs and 8 threads, so a rebuild does not repeat the layout exactly. The figures of the two runs differ by a few picoseconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``part-grant`` / ``top-grant``
+     - ``part-clean`` / ``top-clean``
+   * - Partition setup at SS, hold at SS and FF (ps)
+     - +10.6, +24.8, +3.1
+     - +11.3, +24.3, +2.6
+   * - Top setup at SS, hold at SS and FF (ps)
+     - +12.4, +18.5, +10.1
+     - +17.9, +20.6, +9.1
+   * - Flat setup, hold at SS and FF (ps)
+     - +10.6, +18.5, +3.1
+     - +11.4, +20.6, +2.6
+   * - Cells, partition and top
+     - 38,621, 42,635
+     - 38,637, 42,992
+   * - Pairs across partition ports over 30 ps (worst at SS, TT, FF)
+     - 0 (16.0, 15.5, 22.8)
+     - 0 (17.1, 17.4, 22.7)
+   * - Port skew at SS (ps)
+     - 22.9
+     - 30.5
+   * - Worst slew at the top (ps, limit 320)
+     - 304.9
+     - 319.0
+   * - IR in sign-off, top (VDD, VSS)
+     - 0.88%, 0.75%
+     - 0.84%, 0.77%
+   * - IR across the levels (VDD, VSS)
+     - 2.75%, 2.87%
+     - 2.75%, 2.87%
+   * - SLVT, partition and top
+     - 3.3%, 3.2%
+     - 3.3%, 2.9%
+   * - Power at TT
+     - 383.8 mW
+     - 384.1 mW
+
+The clean clone's worst signal slew at the top is 1 ps inside the Liberty limit, and its FF hold inside the partition is 2.6 ps. Neither is a miss, but both are thin.

@@ -48,3 +48,5 @@ part-credits,760c86a to 404f87f,se_channel,finish,10.6,0.0,3.1,0,0,6583,38621,ma
 top-credits,404f87f,capuchin_se,finish,12.7,0.0,5.0,0,0,6510,42597,make -j4 signoff in the clone of part-credits at 404f87f (10 threads) against part-credits views: vt 2 clock slew swaps and 354 leaves trimmed; slew 0 pins over (worst 318.7 ps); IR 0.85% VDD and 0.77% VSS; ir-levels 2.75% VDD and 2.87% VSS; SLVT 2.9%; hold buffers 2897 in the netlist; flat +10.6 ps setup and +23.5/+3.1 ps hold; clock check 0/0/0 pairs over 30 ps at SS/TT/FF (worst 23.3/21.7/26.3 ps); scan 32/32; gate latency 7/3; sign-off SIGNOFF PASS
 part-grant,f2c274a,se_channel,finish,10.6,0.0,3.1,0,0,6583,38621,layout of part-credits judged again by make -j4 signoff at f2c274a (partition netlist unchanged; no stage redone) with the bench's L2 grant of 66 and the stall run's round trips of 62 and 63 cycles (1.000 and 1.000); scan 8/8; clock check and cell mix as part-credits; sign-off SIGNOFF PASS
 top-grant,f2c274a,capuchin_se,finish,12.4,0.0,10.1,0,0,6517,42635,make all in a clone of cc2a118 with the L2_CREDITS change on a copy of the part-credits build (top rebuilt from synthesis; 10 threads); then make -j4 signoff at f2c274a; vt 722 leaves trimmed with 1711 swaps and 0 clock slew swaps; slew 0 pins over (worst 304.9 ps); IR 0.88% VDD and 0.75% VSS; ir-levels 2.75% VDD and 2.87% VSS; SLVT 3.2%; hold buffers 2806 in the netlist; flat +10.6 ps setup and +18.5/+3.1 ps hold; clock check 0/0/0 pairs over 30 ps at SS/TT/FF (worst 16.0/15.5/22.8 ps); scan 32/32; gate latency 7/3; sign-off SIGNOFF PASS
+part-clean,f2c274a,se_channel,finish,11.3,0.0,2.6,0,0,6586,38637,make -j4 signoff from a clean clone of f2c274a with an empty build (8 threads): synthesis and floorplan identical to part-credits; placement not (HPWL 274178.8 against 274178.7 um); hold +24.3 ps at SS; IR 0.26% VDD and 0.28% VSS; SLVT 3.3%; hold buffers 2871; insertion 276 to 325 ps at SS (skew 48.8 ps); scan 8/8; sign-off SIGNOFF PASS
+top-clean,f2c274a,capuchin_se,finish,17.9,0.0,9.1,0,0,6540,42992,same make against part-clean (10 threads): slew 0 pins over (worst 319.0 ps); IR 0.84% VDD and 0.77% VSS; ir-levels 2.75% VDD and 2.87% VSS; SLVT 2.9%; hold buffers 2824; flat +11.4 ps setup and +20.6/+2.6 ps hold; clock check 0/0/0 pairs over 30 ps (worst 17.1/17.4/22.7 ps); port skew 30.5 ps; scan 32/32; gate latency 7/3; mutant proofs stopped for memory and run again alone (pass); sign-off SIGNOFF PASS

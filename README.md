@@ -6,7 +6,7 @@ Capuchin-SE is the stream buffer beside one VLIW DSP core of a 5G baseband SoC. 
 
 The picture shows the routed top level (left), with the four partitions as blocks around the spine, and the routed partition (right) with its twelve register files along the north and south edges, from runs `top-grant` and `part-credits`. Green is cell density, fill left out.
 
-On the current layout (runs `part-grant` and `top-grant`, runs records "Credit loops" and "L2 credit grant") `signoff` gives SIGNOFF PASS at both levels, and every check of the project's own passes: clock check, flat timing, scan shift, IR drop across the levels, floorplan and scan rules, cell mix, gate-level latency, the four-state reset and the mutant proofs. The partition's layout is that of run `part-credits`: it was built to GDS by `make finish-se_channel` from a clean clone of commit 760c86a, and `make -j4 signoff` in the same clone at commit 404f87f redid it from its tree stage. For the L2 credit grant, a clone of cc2a118 with the RTL change of f2c274a took a copy of that build. `make all` redid the synthesis of both levels, found the partition's netlist unchanged and kept its layout, and rebuilt the top. `make -j4 signoff` then judged both levels in the same clone at f2c274a (`part-grant` is the new judgment of the `part-credits` layout). `signoff/pending` is empty. Figures that rest on the register files' typical-only model are estimates.
+On the current layout (runs `part-grant` and `top-grant`, runs records "Credit loops" and "L2 credit grant") `signoff` gives SIGNOFF PASS at both levels, and every check of the project's own passes: clock check, flat timing, scan shift, IR drop across the levels, floorplan and scan rules, cell mix, gate-level latency, the four-state reset and the mutant proofs. The partition's layout is that of run `part-credits`: it was built to GDS by `make finish-se_channel` from a clean clone of commit 760c86a, and `make -j4 signoff` in the same clone at commit 404f87f redid it from its tree stage. For the L2 credit grant, a clone of cc2a118 with the RTL change of f2c274a took a copy of that build. `make all` redid the synthesis of both levels, found the partition's netlist unchanged and kept its layout, and rebuilt the top. `make -j4 signoff` then judged both levels in the same clone at f2c274a (`part-grant` is the new judgment of the `part-credits` layout). A clean clone of f2c274a with an empty build then ran `make -j4 signoff` from synthesis (runs `part-clean` and `top-clean`) and also gave SIGNOFF PASS at both levels, with every own check passing. Its placement did not repeat that of `part-credits` exactly, so its figures differ by a few picoseconds (runs record "L2 credit grant"). `signoff/pending` is empty. Figures that rest on the register files' typical-only model are estimates.
 
 ## Targets and results
 
