@@ -567,9 +567,9 @@ The request link's five credits, the arbiter's eight-entry queues and the operan
      - The loop is derived in the specification. A block with registered ports cannot cover k = 63 with 64 credits, so L2 grants 66, one for each cycle of the loop at k = 63 (interface, L2 port).
      - ``stall`` (four streams with data and credit 62 and then 63 cycles after each request, a return in each of 6,000 cycles). It fails on the 64-credit RTL at 0.985 and 0.970.
    * - L2
-     - The interface said that requests reserved before an abort leave within 7 cycles. With four busy streams at weight 1 they leave in the stream's turns, every fourth cycle, up to 20 cycles after the transfer, and later with larger weights elsewhere.
+     - The interface said that requests reserved before an abort leave within 7 cycles. With four busy streams at weight 1 they leave in the stream's turns, every fourth cycle, up to 22 cycles after the transfer, and later with larger weights elsewhere.
      - minor
-     - Up to five such requests are sent in the stream's turns at the arbiter, and within 7 cycles only with no other stream waiting.
+     - The interface gives the number of such requests and says that they are sent in the stream's turns at the arbiter, and within 7 cycles only with no other stream waiting (Ordering and outcomes).
      - None yet. No run aborts a stream of weight 1 while the other streams are busy.
    * - L3
      - The new statement that ``st_ready`` rises after a legal ``STORE_TAIL`` read as unconditional, which would allow a 17th store when 16 stores are unacknowledged across a new store descriptor.

@@ -322,9 +322,9 @@ The other places where requests meet:
    * - Both operand ports read one stream in one cycle
      - both get the same operand, and the stream advances once if either port advances
    * - Descriptor for a running stream
-     - the head packet aborts the stream. ``op_revoke`` of that stream pulses exactly 7 cycles after the head's transfer. Reads issued with credits received before that pulse return operands of the old descriptor. Credits received after it belong to the new descriptor, which starts once every return of the old one has arrived. Up to five requests that the stream reserved before the abort took effect are still sent, in the stream's turns at the arbiter, and their returns are absorbed. With no other stream waiting and nothing holding them, they leave within 7 cycles of the transfer.
+     - the head packet aborts the stream. ``op_revoke`` of that stream pulses exactly 7 cycles after the head's transfer. Reads issued with credits received before that pulse return operands of the old descriptor. Credits received after it belong to the new descriptor, which starts once every return of the old one has arrived. Up to seven requests that the stream reserved up to the 3rd cycle after the transfer are still sent, in the stream's turns at the arbiter, and their returns are absorbed. With no other stream waiting and nothing holding them, they leave within 7 cycles of the transfer.
    * - ``CLOSE`` of a stream with returns in flight
-     - ``op_revoke`` pulses 7 cycles after the transfer and the stream sends no further credit. Up to five requests that the stream reserved before the abort took effect are still sent, in the stream's turns at the arbiter, and their returns are absorbed. With no other stream waiting and nothing holding them, they leave within 7 cycles of the transfer. A later descriptor for the stream starts after they have arrived.
+     - ``op_revoke`` pulses 7 cycles after the transfer and the stream sends no further credit. Up to seven requests that the stream reserved up to the 3rd cycle after the transfer are still sent, in the stream's turns at the arbiter, and their returns are absorbed. With no other stream waiting and nothing holding them, they leave within 7 cycles of the transfer. A later descriptor for the stream starts after they have arrived.
    * - A stream reaches the end of its descriptor
      - the stream sends no further credit and stays open until closed or replaced
    * - Store covering a line of two streams
